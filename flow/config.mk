@@ -65,6 +65,12 @@ export CTS_ROOT_BUFFER = BUFx24_ASAP7_75t_SL
 export CTS_OPTIONS     = -sink_clustering_size 30 -sink_clustering_max_diameter 60 -dont_use_dummy_load -distance_between_buffers 50
 export CLOCK_GATE_CELL = ICGx2_ASAP7_75t_SL
 export HOLD_MARGIN_PS = 10
+# Leaf balancing ahead of repair (flow/clock_balance.tcl): leaves more than the target ahead of the latest
+# sink get one SLVT BUFx4 per step of the gap. A one-round trial at 70 ps and 25 ps steps took core_clk
+# skew from 106.9 to 80.5 ps on the cts_2 tree (runs/cts_2.rst).
+export CLOCK_BALANCE_TARGET_PS = 55
+export CLOCK_BALANCE_STEP_PS   = 20
+export CLOCK_BALANCE_CELL      = BUFx4_ASAP7_75t_SL
 
 # Global routing. The platform's 0.25 left 49,221 overflow after one iteration, all of it in the
 # north-east corner and the lane band; 0.10 left 12,258 (runs/groute_2.rst).

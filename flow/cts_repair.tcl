@@ -2,6 +2,7 @@
 source $::env(REPO_DIR)/flow/load.tcl
 source $::env(REPO_DIR)/flow/clock_report.tcl
 source $::env(REPO_DIR)/flow/lane_slices.tcl
+source $::env(REPO_DIR)/flow/clock_balance.tcl
 
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_wire_rc -clock -layer M5
@@ -9,6 +10,11 @@ set_wire_rc -clock -layer M5
 # Port budgets now count from the mean arrival on the tree, so the constraints are read again
 set ::clock_tree_built 1
 read_sdc $::env(REPO_DIR)/constraints/func.sdc
+estimate_parasitics -placement
+
+# Early leaves are delayed towards the latest sink before hold repair, which would otherwise pad every
+# path out of them
+balance_clock_leaves $::env(CLOCK_BALANCE_TARGET_PS) $::env(CLOCK_BALANCE_STEP_PS) $::env(CLOCK_BALANCE_CELL) 2
 estimate_parasitics -placement
 
 repair_design
