@@ -108,3 +108,14 @@ so every timing figure here is an estimate. Records of the runs are beside this 
      - not run
      - not counted
      - not summed
+   * - :doc:`cts_4`
+     - 6f6f7af
+     - leaf balancing (399 buffers), timing repair
+     - -16.3 (2 endpoints; insertion 333 ps mean, 376 largest, skew 61 ps)
+     - -0.02
+     - tx_clk +0.3, others met
+     - core_clk -2.7 at FF (2 endpoints), others met (4,280 hold buffers)
+     - not run
+     - not run
+     - 151,618 standard cells with taps
+     - not summed
