@@ -43,6 +43,14 @@ modes = ["func"]
 input_ns = [0.0, 0.47]
 output_ns = [0.0, 0.47]
 
+# scan ports in functional mode: scan_en is held low, so they carry no function there; each side has half
+# of its chain's domain period (constraints/func.sdc), at least 0.47 ns on core_clk
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.47]
+output_ns = [0.0, 0.47]
+
 # Supply feed points under four rows of seven micro-bumps at 43.2 um, rows alternating VDD and VSS
 # (doc/specification.rst, Power feed points). Written by scripts/feed_points.py (make feed-points)
 # from the grid database 2_6_grid.odb.
