@@ -26,21 +26,10 @@ pin_access
 global_route -allow_congestion -congestion_iterations 10 -verbose \
   -congestion_report_file $::env(REPORTS_DIR)/5_1_congestion.rpt
 
-# Repair on global-route parasitics, then the changed nets are routed again
-estimate_parasitics -global_routing
-global_route -start_incremental
-repair_design
-repair_timing -setup -skip_pin_swap -repair_tns 50
-set delay_cells [get_lib_cells {*/HB?xp67_ASAP7_75t_R}]
-unset_dont_use $delay_cells
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
-set_dont_use $delay_cells
-join_lane_slices $block
-detailed_placement -max_displacement {60 60}
-check_placement
-global_connect
-global_route -end_incremental -allow_congestion -verbose \
-  -congestion_report_file $::env(REPORTS_DIR)/5_1_congestion_repair.rpt
+# No repair here. Repair on global-route parasitics (repair_design, then setup and hold, inside
+# global_route -start_incremental) ran single-threaded for over half an hour without leaving its first
+# iteration: each repeater made the router maze-route the dirty nets again in the congested north-east
+# corner (runs/groute_3.rst). Timing repair on the routed wires is the ECO stage's (flow/eco.tcl).
 write_db $::env(OUTPUT)
 
 estimate_parasitics -global_routing
