@@ -24,7 +24,7 @@ STAGE_ENV = REPO_DIR=$(REPO_DIR) RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(REPORTS) L
             FLOW_HOME=$(FLOW_HOME) DONT_USE="$(DONT_USE)"
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan place scan cts groute route final ci-place check-floorplan check-floorplan-cases check-scan \
+.PHONY: synth floorplan place scan cts groute route eco final ci-place check-floorplan check-floorplan-cases check-scan \
         clean-physical FORCE
 synth: $(RESULTS)/1_2_yosys.v
 floorplan: $(RESULTS)/2_6_grid.odb
@@ -33,6 +33,7 @@ scan: $(RESULTS)/4_1_scan.odb
 cts: $(RESULTS)/4_3_cts_repair.odb
 groute: $(RESULTS)/5_1_global_route.odb
 route: $(RESULTS)/5_2_route.odb
+eco: $(RESULTS)/5_3_eco.odb
 final: $(RESULTS)/6_final.odb
 
 # Stages rerun when the content of their inputs changes, whatever the file dates say. Each stage has a
@@ -68,7 +69,7 @@ $(STAMPS)/$(1).sum: $(2) FORCE
 
 $(RESULTS)/$(1).odb: $(STAMPS)/$(1).sum
 	@mkdir -p $(LOGS) $(REPORTS)
-	$(STAGE_ENV) $(4) INPUT=$(2) OUTPUT=$$@ $(OPENROAD) $(REPO_DIR)/flow/$(firstword $(3)) -log $(LOGS)/$(1).log
+	$(STAGE_ENV) $(4) INPUT=$(2) OUTPUT=$$@ $$(OPENROAD) $(REPO_DIR)/flow/$(firstword $(3)) -log $(LOGS)/$(1).log
 endef
 
 $(eval $(call stage,2_1_floorplan,$(RESULTS)/1_2_yosys.v,floorplan.tcl))
@@ -99,6 +100,11 @@ $(eval $(call stage,4_3_cts_repair,$(RESULTS)/4_2_cts.odb,cts_repair.tcl clock_r
 $(eval $(call stage,5_1_global_route,$(RESULTS)/4_3_cts_repair.odb,global_route.tcl clock_report.tcl lane_slices.tcl,$(BOTH_CORNERS)))
 $(eval $(call stage,5_2_route,$(RESULTS)/5_1_global_route.odb,detail_route.tcl))
 $(eval $(call stage,6_final,$(RESULTS)/5_2_route.odb,final.tcl clock_report.tcl))
+
+# ECO round on the routed database (repair on extracted parasitics, then incremental routing). It is a
+# stage of its own beside the chain and not yet an input of 6_final.
+$(eval $(call stage,5_3_eco,$(RESULTS)/5_2_route.odb,eco.tcl clock_report.tcl lane_slices.tcl,$(BOTH_CORNERS)))
+$(RESULTS)/5_3_eco.odb: override NUM_CORES = 6
 
 # Detailed routing is most of the run time, so it takes twelve of the fifteen cores
 $(RESULTS)/5_2_route.odb: override NUM_CORES = 12

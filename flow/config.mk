@@ -75,3 +75,6 @@ export CLOCK_BALANCE_CELL      = BUFx4_ASAP7_75t_SL
 # Global routing. The platform's 0.25 left 49,221 overflow after one iteration, all of it in the
 # north-east corner and the lane band; 0.10 left 12,258 (runs/groute_2.rst).
 export ROUTING_LAYER_ADJUSTMENT = 0.10
+
+# ECO round on the routed database (flow/eco.tcl): hold margin on extracted parasitics
+export ECO_HOLD_MARGIN_PS = 5

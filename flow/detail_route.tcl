@@ -5,19 +5,22 @@ set ::clock_tree_built 1
 read_sdc $::env(REPO_DIR)/constraints/func.sdc
 
 # Fill goes in ahead of the router, so that it routes around the cells' final M1 shapes. Decap added
-# after routing can break spacing to the routed wires.
-filler_placement {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R
-                  DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# after routing can break spacing to the routed wires. Each threshold voltage has its own fill, since
+# the placer fills a gap with cells of its neighbours' implant (DPL-0050 with the R cells alone).
+set fill_cells {}
+foreach vt {R L SL} {
+  foreach kind {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} { lappend fill_cells ${kind}_ASAP7_75t_$vt }
+}
+filler_placement $fill_cells
 check_placement
 global_connect
 
-detailed_route -output_drc $::env(REPORTS_DIR)/5_2_route_drc.rpt -output_maze $::env(RESULTS_DIR)/5_2_maze.log \
-  -bottom_routing_layer M2 -top_routing_layer M7 -drc_report_iter_step 5 -verbose 1
+set_routing_layers -signal M2-M7 -clock M4-M7
+detailed_route -output_drc $::env(REPORTS_DIR)/5_2_route_drc.rpt \
+  -drc_report_iter_step 5 -verbose 1
 
-# ASAP7's technology LEF has no antenna rules, so this repair and check find nothing to do there
-if {[repair_antennas]} {
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_2_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
-}
+# ASAP7's technology LEF has no antenna rules and the library no diode, so there is nothing to repair;
+# the check still runs and writes its report
 check_antennas -report_file $::env(REPORTS_DIR)/5_2_antennas.txt
 
 write_db $::env(OUTPUT)

@@ -1,0 +1,92 @@
+# ECO on the routed database: timing repair on extracted parasitics, then the touched nets are routed again.
+# One round: extraction of the routed wires, fill removed, setup and hold repair, legalization of the new
+# and resized cells only, the wires of every net whose pins moved or changed destroyed, incremental global
+# routing, detailed routing, fill again.
+source $::env(REPO_DIR)/flow/load.tcl
+source $::env(REPO_DIR)/flow/clock_report.tcl
+source $::env(REPO_DIR)/flow/lane_slices.tcl
+
+set ::clock_tree_built 1
+read_sdc $::env(REPO_DIR)/constraints/func.sdc
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 $::env(ROUTING_LAYER_ADJUSTMENT)
+
+# Parasitics of the routed wires. The platform has one set of extraction rules, read into both corners.
+set spef $::env(RESULTS_DIR)/5_3_eco_input.spef
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+write_spef $spef
+foreach corner $::corner_names { read_spef -corner $corner $spef }
+
+set summary [open $::env(REPORTS_DIR)/5_3_eco.txt w]
+puts $summary "Slack on the routed database before the ECO, extracted parasitics"
+report_clock_checks $summary
+
+# Fill and decap come out first, and go back in after the edits
+remove_fillers
+
+# Where every cell stands before the edits, so that only what moved or changed is routed again
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+global_route -start_incremental
+repair_timing -setup -skip_pin_swap -repair_tns 100
+set delay_cells [get_lib_cells {*/HB?xp67_ASAP7_75t_R}]
+unset_dont_use $delay_cells
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS)
+set_dont_use $delay_cells
+
+# Cells that were there before keep their place; the new and resized ones are legalized around them
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"
+      && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+join_lane_slices $block
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement
+
+set touched {}
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+  incr changed
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+  }
+}
+set destroyed 0
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+puts "eco: $changed new, moved or resized cells; wires of $destroyed nets destroyed"
+puts $summary "\n$changed new, moved or resized cells; wires of $destroyed nets destroyed"
+
+global_route -end_incremental -allow_congestion -verbose \
+  -congestion_report_file $::env(REPORTS_DIR)/5_3_congestion.rpt
+set fill_cells {}
+foreach vt {R L SL} {
+  foreach kind {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} { lappend fill_cells ${kind}_ASAP7_75t_$vt }
+}
+filler_placement $fill_cells
+check_placement
+global_connect
+detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt -drc_report_iter_step 5 -verbose 1
+write_db $::env(OUTPUT)
+
+puts $summary "\nCells"
+report_cell_counts $summary $block
+close $summary
