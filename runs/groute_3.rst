@@ -46,4 +46,38 @@ router maze-route the dirty nets again before the next estimate::
 The run was stopped. Since ``cts_4`` left only two setup and two hold endpoints failing on placement
 parasitics, the stage now writes its database straight after global routing and reports timing on
 its parasitics, and timing repair moves to an ECO round on the extracted routed wires
-(``flow/eco.tcl``). The figures of the rerun are in ``route_1``.
+(``flow/eco.tcl``). 
+The rerun
+---------
+
+The stage was run again without the repair (``make route``, which reran ``5_1_global_route`` and
+started ``5_2_route``). Routing gave the same 584 overflow. Its report
+(``5_1_global_route.txt``, global-route parasitics, both corners loaded)::
+
+    clock     corner  sinks   min (ps)  mean (ps)   max (ps)  skew (ps)
+    core_clk  slow   20324      325.8      350.3      478.7      152.9
+    core_clk  fast   20324      219.4      234.9      354.0      134.6
+    rx_clk0   slow     794      180.8      195.1      214.3       33.5
+    tx_clk    slow     284      156.9      169.9      182.0       25.1
+    apb_clk   slow      84      137.0      140.7      144.9        7.9
+
+    clock     check corner   WNS (ps)     TNS (ps)  failing
+    core_clk  setup slow      -348.9     -16045.2      389
+    core_clk  hold  fast       -88.6      -3865.8      183
+    rx_clk0   hold  fast        -2.6         -4.6        2
+    tx_clk    setup slow       -21.7        -64.8        7
+
+Against placement parasitics (``cts_4``: 376.3 ps largest, 60.6 ps skew), the tree's late end moved
+by 100 ps. A scratch session listing the latest core_clk sinks on these parasitics found 321 of the
+20,324 sinks later than 400 ps, all on 15 leaf nets behind clock gates in the north-east corner,
+where the overflow is: ``tx_ingress``'s beat rows (``g_beat[0]`` to ``g_beat[4]``, up to 478.7 ps)
+and ``tx_dll``'s ``a_clk`` and ``b_clk`` branches (up to 443 ps). The other sinks lie between 320 and
+380 ps (2,729 in 320 to 340, 15,674 in 340 to 360, 1,421 in 360 to 380). The tree was built and
+balanced with the M5 wire estimate; the router put those branches on lower layers and round the
+congestion. The failing setup endpoints lie in ``rx_queue`` (203), ``tx_dll`` (104) and
+``tx_ingress`` (66); the failing hold endpoints mostly in ``tx_ingress`` (96).
+
+What follows for the next pass: the gated branches of the north-east corner need their wires
+planned (a clock layer range that the router keeps to, or a rule the tree builder knows) and the
+corner fewer cells, before the tree is judged again; timing repair goes to the ECO round on the
+routed wires. The run continued into detailed routing on this database.

@@ -119,3 +119,14 @@ so every timing figure here is an estimate. Records of the runs are beside this 
      - not run
      - 151,618 standard cells with taps
      - not summed
+   * - :doc:`groute_3`
+     - 6f6f7af
+     - global route on the cts_4 database; repair at global route stopped and taken out
+     - -348.9 on global-route parasitics (389 endpoints; insertion 350 ps mean, 479 largest, skew 153 ps)
+     - -16.0
+     - tx_clk -21.7, rx_clk0 hold -2.6, others met
+     - core_clk -88.6 at FF (183 endpoints)
+     - 584 after ten iterations (north-east corner and lane 0)
+     - not run
+     - 144,887 standard cells, 6,731 taps
+     - 63.3% of the core

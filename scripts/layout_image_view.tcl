@@ -2,8 +2,10 @@
 gui::clear_highlights -1
 gui::clear_selections
 gui::fit
-gui::set_display_controls "*" visible true
-gui::set_display_controls "Nets/*" visible false
+# cells and their layers only: no wires, guides, access points, tracks or heat maps
+gui::set_display_controls "*" visible false
+gui::set_display_controls "Layers/*" visible true
+gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Misc/Instances/Names" visible false
 gui::set_display_controls "Misc/Instances/Pins" visible false

@@ -9,11 +9,12 @@ TLPs from the fabric are credit-gated, numbered, kept for replay in two more SRA
 scrambled and handed to the PHY on `tx_clk`. The specification is in [doc/](doc/index.rst), with the ports and registers in
 [doc/interface.rst](doc/interface.rst).
 
-![Design after the clock tree](runs/layout_cts.png)
+![Design at global route](runs/layout_groute.png)
 
-The design after the clock tree and timing repair (run `cts_2`, cells coloured by module): receive
-macros in the north-west, replay macros in the north-east, eight lane slices in lane order along the
-south edge. Written by `scripts/layout_image.tcl` from the stage's database.
+The design at global route (run `groute_3`, cells coloured by module; fill, taps and wires not
+drawn): receive macros in the north-west, replay macros in the north-east, eight lane slices in lane
+order along the south edge, each filled to about 45%. Written by `scripts/layout_image.tcl` from the
+stage's database.
 
 ## Targets and results
 
@@ -23,26 +24,26 @@ netlist, one set of parasitics, no block models.
 
 | target | required | measured | run, commit |
 |---|---|---|---|
-| core_clk setup at SS | 0.941 ns, WNS 0 at sign-off | met after placement (+0.9 ps); after the clock tree and hold repair -157.7 ps on 33 `fab_tx_data` inputs, placement parasitics | place_2, cts_2 (6f6f7af) |
-| hold at FF | met | core_clk -36.8 ps (136 endpoints), rx_clk4 -10.0 ps (32), others met, placement parasitics | cts_2, 6f6f7af |
-| rx_clk0-7, tx_clk, apb_clk setup at SS | met | rx and apb met; tx_clk -30.3 ps (9 `pipe_tx_data` outputs) after the tree | cts_2, 6f6f7af |
+| core_clk setup at SS | 0.941 ns, WNS 0 at sign-off | -16.3 ps (2 endpoints) after the tree and repair on placement parasitics; -348.9 ps (389 endpoints, most in `rx_queue`, `tx_dll` and `tx_ingress`) on global-route parasitics | cts_4, groute_3 (6f6f7af) |
+| hold at FF | met | core_clk -2.7 ps (2 endpoints) on placement parasitics; -88.6 ps (183 endpoints, most in `tx_ingress`) and rx_clk0 -2.6 ps on global-route parasitics | cts_4, groute_3 (6f6f7af) |
+| rx_clk0-7, tx_clk, apb_clk setup at SS | met | rx and apb met; tx_clk +0.3 ps after repair, -21.7 ps (7 endpoints) on global-route parasitics | cts_4, groute_3 (6f6f7af) |
 | receive throughput (workload run) | at least 230 Gb/s | 238.3 Gb/s | test=workload, 6f6f7af |
 | lane pins to Ack/Nak decision | at most 24 core cycles | at most 31.6 cycles to the Ack DLLP at the pins, against 40 (24 plus 16 for the transmit path); the decision itself is not visible at the ports | test=skew at +-5300 ppm, 959688b |
 | skew run: 5,300 ppm and 5 ns of lane skew | every TLP delivered | passes at +5,300 and -5,300 ppm; 100 us at -5,300 ppm without partner elastic buffer over- or underflow | test=skew, 959688b |
-| cells | about 50,000 (estimate) | 133,681 after synthesis; 151,783 standard cells after the tree and repair | cts_2, 6f6f7af |
+| cells | about 50,000 (estimate) | 133,681 after synthesis; 144,887 standard cells and 6,731 taps after the tree and repair | cts_4, 6f6f7af |
 | SRAMs | 14 | 2 x 256x128, 4 x 128x64, 8 x 64x64 | |
 | elastic FIFO depth | 8 to 16, at least 14 for 5 ns of skew | 16 | |
-| SLVT share | at most 35% | 22.3% of standard cells (`make check-slvt`) | cts_2, 6f6f7af |
-| outline | 2:1 at 54% starting utilization | 301.86 x 150.93 um core at 54%; 64.9% after the tree and repair | cts_2 |
-| lane slice density | at most 70% | 56.9 to 58.6% after the tree at a starting density of 50% (`make check-density`); the flow now starts at 40% | cts_2 |
-| core_clk insertion delay | at most 350 ps | 327.5 ps mean, 376.3 ps largest at SS (missed), placement parasitics, before repair | cts_3 |
-| skew per domain | at most 80 ps | core_clk 87.2 ps at SS (missed), 54.1 at FF; rx_clk0 22, tx_clk 29 (cts_3); rx_clk1-7 15 to 22, apb_clk 13 (cts_2) | cts_2, cts_3 |
-| Gray bus skew and delay at SS and FF | at most 150 ps and 500 ps | 138.7 and 220.0 ps at SS, 76.0 and 110.9 at FF, placement parasitics (not routed yet) | cts_2 |
-| static IR drop | at most 3% per rail | not measured (needs the routed database) | |
+| SLVT share | at most 35% | 23.7% of standard cells (`make check-slvt` on the global-route database) | groute_3, 6f6f7af |
+| outline | 2:1 at 54% starting utilization | 301.86 x 150.93 um core at 54%; 63.3% after the tree and repair (`make check-density`) | groute_3 |
+| lane slice density | at most 70% | 44.6 to 45.3% after the tree and repair (`make check-density`), from a starting density of 40% | groute_3 |
+| core_clk insertion delay | at most 350 ps | 332.7 ps mean, 376.3 ps largest at SS on placement parasitics (missed); 350.3 mean, 478.7 largest on global-route parasitics, the late ones on gated leaves of `tx_ingress` and `tx_dll` in the north-east corner | cts_4, groute_3 |
+| skew per domain | at most 80 ps | core_clk 60.6 ps at SS and 37.2 at FF on placement parasitics, 152.9 and 134.6 on global-route parasitics (missed); rx_clk0 33.5, tx_clk 25.1, apb_clk 7.9 at SS on global-route parasitics | cts_4, groute_3 |
+| Gray bus skew and delay at SS and FF | at most 150 ps and 500 ps | 138.7 and 220.0 ps at SS, 76.0 and 110.9 at FF, placement parasitics of an earlier tree (not on routed wires yet) | cts_2 |
+| static IR drop | at most 3% per rail | not measured: detailed routing had not finished | |
 | line and branch coverage | at least 90% each | 98.8% of lines, 98.0% of branches | signoff coverage, 4151f7b |
 | mutants caught | 26 of 30 and 14 of 20 | 27 of 30 and 18 of 20 | signoff mutants in a clean CI checkout, 4151f7b |
 | no control output unknown after reset | none | none of 22 control bits unknown over 398 samples (`make reset-x`, synthesized netlist) | 6f6f7af |
-| scan shift through every chain | every bit as expected | 33,078 bits on 32 chains as expected (`make scan-shift`, stitched database of the earlier placement) | 959688b flow, this session |
+| scan shift through every chain | every bit as expected | 33,078 bits on 32 chains as expected (`make scan-shift`, stitched database of an earlier placement); not yet run on a routed netlist | 959688b flow |
 
 ## Status
 
