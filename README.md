@@ -58,7 +58,9 @@ Closed:
   with a link partner model. All runs pass, and the bench catches 27 of 30 mutants and 18 of 20
   control mutants. Coverage and mutants run in CI.
 - Constraints for `func` and `shift`, and the flow from synthesis through scan stitching, the clock
-  tree and timing repair, with a database after every stage.
+  tree with leaf balancing, timing repair and global routing, with a database after every stage.
+  The early sign-off run on the repaired tree's database passes (lock, taps, exceptions, constrained,
+  sdc); the sign-off groups lock, design, bench, coverage, mutants and size pass on this RTL.
 - 32 scan chains stitched by location within each domain, with a buffer tree on `scan_en`; the scan
   shift simulation passes on the stitched netlist.
 - The four-state reset simulation passes on the synthesized netlist, after it found `fab_rx_sop`,
@@ -68,20 +70,27 @@ Closed:
   and tried on an unrouted database.
 
 Open:
-- core_clk misses both clock targets with the stock tree builder: 376 ps largest insertion against
-  350 and 87 ps skew against 80 at SS on the latest placement ([runs/cts_3.rst](runs/cts_3.rst),
-  [runs/cts_2.rst](runs/cts_2.rst)). A trial balancing pass
-  (185 buffers ahead of early leaves) brought the skew to 80.5 ps and is not in the flow yet; the
-  largest insertion needs the trunk from the west edge.
-- Setup and hold are not closed after the tree (33 `fab_tx_data` inputs behind moved hold buffers,
-  136 core_clk hold endpoints at FF); the global route stage now repairs on its own parasitics.
-- Global routing leaves overflow in the lane band, which is full at placement, and in the north-east
-  corner, which fills with the 11,491 hold buffers ([runs/groute_2.rst](runs/groute_2.rst)). The
-  flow now sizes the lane slices for 40% (2,829 overflow at placement instead of 9,492) and orders
-  each scan chain by clock leaf after the tree (core_clk hold misses before repair 1,858 instead of
-  3,876 at FF). Both were tried stage by stage, not yet through the whole flow.
-- Detailed routing, the GDS, the views of the routed design, IR drop and the full sign-off run are
-  not done yet, so signoff/pending has no rows from a full run.
+- The first full pass to GDS and sign-off is not finished: detailed routing of the `groute_3` database was
+  started but had not finished when this was written (its first iteration alone ran for over 80
+  minutes on 12 threads). So there is no routed database yet, and no GDS of a routed design, no
+  extracted SPEF, no IR drop, no views of a routed design, no full `signoff run` in either mode and
+  no signoff/pending rows from one. The own checks (`make checks`, `reset-x`, `scan-shift`) have not
+  run on a routed netlist.
+- core_clk misses both clock targets on global-route parasitics: 478.7 ps largest insertion against
+  350 and 152.9 ps skew against 80 at SS ([runs/groute_3.rst](runs/groute_3.rst)). On placement
+  parasitics, leaf balancing had brought the skew to 60.6 ps ([runs/cts_4.rst](runs/cts_4.rst)); the
+  late sinks on routed estimates all sit on 15 gated leaf nets in the congested north-east corner.
+  The largest insertion also misses on placement parasitics (376.3 ps); the trunk is not written.
+- Setup and hold are not closed on global-route parasitics (core_clk -348.9 ps setup at SS, -88.6 ps
+  hold at FF). Repair at global route was tried and stopped (each repeater made the router maze-route
+  again; [runs/groute_3.rst](runs/groute_3.rst)). The ECO round on the routed wires (`make eco`,
+  [flow/eco.tcl](flow/eco.tcl)) is written and has not run.
+- Global routing converges with 584 overflow after ten iterations, all in the north-east corner over
+  `tx_ingress` and in lane 0.
+- A scratch timing session of the `shift` constraints on the repaired tree, with placement parasitics,
+  showed hold misses at FF on D pins of cross-domain paths, which share the one test clock in that
+  mode, and on outputs launched early against the test clock's mean arrival. Only the full sign-off
+  run can judge them; no fix is in yet.
 - Known weaknesses and what the bench does not test yet are listed in
   [doc/verification.rst](doc/verification.rst).
 
@@ -97,7 +106,8 @@ model` only). `build/` holds every generated file and is never committed.
 | `make bench` | `signoff run signoff/pcie_port.toml --only lock,design,bench` |
 | `make place` | synthesis and every physical stage through detailed placement |
 | `make early` | early sign-off on the detailed-placed database |
-| `make scan`, `make cts`, `make groute`, `make route`, `make final` | scan stitching with the `scan_en` tree, the clock tree with repair at SS and FF, global routing with repair, detailed routing, and the final database, DEF and netlists, each on the stage before |
+| `make scan`, `make cts`, `make groute`, `make route`, `make final` | scan stitching with the `scan_en` tree, the clock tree with leaf balancing and repair at SS and FF, global routing, fill and detailed routing, and the final database, DEF and netlists, each on the stage before |
+| `make eco` | an ECO round on the routed database: repair on extracted parasitics, then the touched nets routed again (written, not yet run; not yet an input of `make final`) |
 | `make gds`, `make spef`, `make views` | the GDS, the SPEF of each corner, and the hand-off views (GDS, LEF, Liberty per corner, netlists, SPEF, SDC for both modes) in build/views |
 | `make checks`, `make reset-x`, `make scan-shift` | the project's own checks on the final database, the four-state reset simulation and the scan shift simulation; `checks-cases`, `netlist-cases` and `check-views-cases` run their bad inputs |
 | `make signoff` | everything from a clean checkout to GDS and the views, `signoff run` in full, then every own check and its bad inputs (hours, outside CI) |
