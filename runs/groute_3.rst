@@ -77,6 +77,20 @@ balanced with the M5 wire estimate; the router put those branches on lower layer
 congestion. The failing setup endpoints lie in ``rx_queue`` (203), ``tx_dll`` (104) and
 ``tx_ingress`` (66); the failing hold endpoints mostly in ``tx_ingress`` (96).
 
+The worst paths, from a scratch session on the stage's database with global-route parasitics:
+
+* Setup at SS, -348.9 ps: ``u_tx_ingress/rd_ptr[1]`` to ``u_tx_ingress/head_beat[139]``. The launch
+  flop sits on a balanced register leaf (382.9 ps); the capture flop on the gated ``head_clk``
+  branch, whose gate hangs off a short ``core_clk`` branch (323 ps). The data path is 1,184 ps, of
+  which four BUFx2 stages on the read-pointer select fan-out take 751 ps: each drives 10 loads and
+  50 to 53 fF, with 222 to 258 ps a stage. The select nets cross the congested corner.
+* Hold at FF: ``g_beat[6].row_data[109]`` to ``g_beat[4].row_data[65]/SI``, a scan path between two
+  gated beat rows. The capture leaf buffer ``clkbuf_leaf_5_u_tx_ingress/g_beat[4].row_clk`` takes
+  108.2 ps at FF, against 18.0 ps for its neighbour row's leaf, so its wire is long.
+
+Both come from the same corner: the routed estimate of its nets is far longer than the placement
+estimate on which the tree was built and the design repaired.
+
 What follows for the next pass: the gated branches of the north-east corner need their wires
 planned (a clock layer range that the router keeps to, or a rule the tree builder knows) and the
 corner fewer cells, before the tree is judged again; timing repair goes to the ECO round on the
