@@ -201,6 +201,12 @@ Known weaknesses
   same index sits earlier in the word, and rx_queue's early pair bit.
 * All 12 runs together take about 25 s of run time under sign-off on a loaded machine, close to the
   40 s budget.
+* In the ``shift`` constraints all eleven clock ports carry the one test clock, so paths between
+  functional domains are timed as paths within it. A scratch timing session on the repaired tree's
+  database (placement parasitics, FF) found hold misses on the D pins of such paths, for example
+  into ``u_tx_fifo/u_rd_sync``, and on outputs launched from the early rx, tx and APB trees against
+  the test clock's mean arrival, which the core_clk sinks set. The full sign-off run has not judged
+  them yet, and neither hold repair in that mode nor an exception is in the flow.
 
 Project scripts
 ---------------
