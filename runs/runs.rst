@@ -130,3 +130,14 @@ so every timing figure here is an estimate. Records of the runs are beside this 
      - not run
      - 144,887 standard cells, 6,731 taps
      - 63.3% of the core
+   * - :doc:`route_1`
+     - 6f6f7af
+     - detailed route, killed out of memory at 70% of the first iteration (12 threads)
+     - not timed
+     - not timed
+     - not timed
+     - as groute_3
+     - 584 (global route)
+     - 100,229 at 60% of the first iteration
+     - 144,887 standard cells, 6,731 taps, 119,487 fill
+     - as groute_3
