@@ -70,12 +70,12 @@ Closed:
   and tried on an unrouted database.
 
 Open:
-- The first full pass to GDS and sign-off is not finished: detailed routing of the `groute_3` database was
-  started but had not finished when this was written (its first iteration alone ran for over 80
-  minutes on 12 threads). So there is no routed database yet, and no GDS of a routed design, no
-  extracted SPEF, no IR drop, no views of a routed design, no full `signoff run` in either mode and
-  no signoff/pending rows from one. The own checks (`make checks`, `reset-x`, `scan-shift`) have not
-  run on a routed netlist.
+- The first full pass to GDS and sign-off is not finished: detailed routing of the `groute_3`
+  database ran out of memory (49 GB at 12 threads) 55 minutes into its first iteration, with
+  100,229 violations at 60% of it ([runs/route_1.rst](runs/route_1.rst)). So there is no routed
+  database yet, and no GDS of a routed design, no extracted SPEF, no IR drop, no views of a routed
+  design, no full `signoff run` in either mode and no signoff/pending rows from one. The own checks
+  (`make checks`, `reset-x`, `scan-shift`) have not run on a routed netlist.
 - core_clk misses both clock targets on global-route parasitics: 478.7 ps largest insertion against
   350 and 152.9 ps skew against 80 at SS ([runs/groute_3.rst](runs/groute_3.rst)). On placement
   parasitics, leaf balancing had brought the skew to 60.6 ps ([runs/cts_4.rst](runs/cts_4.rst)); the
