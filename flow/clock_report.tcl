@@ -1,7 +1,8 @@
 # Clock arrival per domain and slack per clock, at each loaded corner
 
-# Insertion delay and skew over every sink of each clock, flops, clock gates and SRAM clock pins alike.
-# The latencies are signoff's (midway between early and late at each register), in seconds.
+# Insertion delay and skew over the register sinks of each clock, flops and SRAM clock pins alike; clock
+# gates are not sinks and are left out. The latencies are signoff's (midway between early and late at
+# each register), in seconds.
 proc report_clock_arrival {channel} {
   puts $channel [format "%-9s %-5s %6s %10s %10s %10s %10s" clock corner sinks "min (ps)" "mean (ps)" "max (ps)" "skew (ps)"]
   dict for {clock pins} [::clock_arrival::latencies {}] {
