@@ -91,6 +91,19 @@ The worst paths, from a scratch session on the stage's database with global-rout
 Both come from the same corner: the routed estimate of its nets is far longer than the placement
 estimate on which the tree was built and the design repaired.
 
+Cell area per tile of 20 x 15 um on the stage's database, as a share of the tile's area outside the
+macros (a scratch odb script; fill is not yet placed at this stage), for the rows at y 105 to 150 um,
+x 0 to 300 um from west to east::
+
+    y 135   32  71  42  76  45  80  74  64  83  80  95  98  95  45  81
+    y 120    1  64  15  70  18  76  72  75  76  79  84  96  94  45  80
+    y 105   35  71  55  79  67  63  80  88  88  83  79  79  88  43  75
+
+The tiles over ``tx_ingress`` (x 200 to 260 um) are 84 to 98% full, against a placement density of
+70%: the tree's buffers, the balancing buffers and the hold buffers were legalized into the corner
+after placement. In the area x 240 to 300 um, y 105 to 165 um, ``tx_ingress`` has 58% of the cell area
+and ``tx_dll`` 32%.
+
 What follows for the next pass: the gated branches of the north-east corner need their wires
 planned (a clock layer range that the router keeps to, or a rule the tree builder knows) and the
 corner fewer cells, before the tree is judged again; timing repair goes to the ECO round on the
