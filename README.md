@@ -25,7 +25,7 @@ netlist, one set of parasitics, no block models.
 | target | required | measured | run, commit |
 |---|---|---|---|
 | core_clk setup at SS | 0.941 ns, WNS 0 at sign-off | -16.3 ps (2 endpoints) after the tree and repair on placement parasitics; -348.9 ps (389 endpoints, most in `rx_queue`, `tx_dll` and `tx_ingress`) on global-route parasitics | cts_4, groute_3 (6f6f7af) |
-| hold at FF | met | core_clk -2.7 ps (2 endpoints) on placement parasitics; -88.6 ps (183 endpoints, most in `tx_ingress`) and rx_clk0 -2.6 ps on global-route parasitics | cts_4, groute_3 (6f6f7af) |
+| hold at FF | met | core_clk -2.7 ps (2 endpoints) on placement parasitics; -88.6 ps (183 endpoints, about half in `tx_ingress`) and rx_clk0 -2.6 ps on global-route parasitics | cts_4, groute_3 (6f6f7af) |
 | rx_clk0-7, tx_clk, apb_clk setup at SS | met | rx and apb met; tx_clk +0.3 ps after repair, -21.7 ps (7 endpoints) on global-route parasitics | cts_4, groute_3 (6f6f7af) |
 | receive throughput (workload run) | at least 230 Gb/s | 238.3 Gb/s | test=workload, 6f6f7af |
 | lane pins to Ack/Nak decision | at most 24 core cycles | at most 31.6 cycles to the Ack DLLP at the pins, against 40 (24 plus 16 for the transmit path); the decision itself is not visible at the ports | test=skew at +-5300 ppm, 959688b |
@@ -60,7 +60,8 @@ Closed:
 - Constraints for `func` and `shift`, and the flow from synthesis through scan stitching, the clock
   tree with leaf balancing, timing repair and global routing, with a database after every stage.
   The early sign-off run on the repaired tree's database passes (lock, taps, exceptions, constrained,
-  sdc); the sign-off groups lock, design, bench, coverage, mutants and size pass on this RTL.
+  sdc), and so do the sign-off groups lock, design, bench, coverage, mutants and size on the frozen
+  RTL (`signoff run --only` of those groups), both at commit 19616cf.
 - 32 scan chains stitched by location within each domain, with a buffer tree on `scan_en`; the scan
   shift simulation passes on the stitched netlist.
 - The four-state reset simulation passes on the synthesized netlist, after it found `fab_rx_sop`,
@@ -85,8 +86,8 @@ Open:
   hold at FF). Repair at global route was tried and stopped (each repeater made the router maze-route
   again; [runs/groute_3.rst](runs/groute_3.rst)). The ECO round on the routed wires (`make eco`,
   [flow/eco.tcl](flow/eco.tcl)) is written and has not run.
-- Global routing converges with 584 overflow after ten iterations, all in the north-east corner over
-  `tx_ingress` and in lane 0.
+- Global routing ends with 584 overflow after ten iterations, nearly all in the north-east corner over
+  `tx_ingress`, whose tiles are 84 to 98% full after repair, and the rest in lane 0.
 - A scratch timing session of the `shift` constraints on the repaired tree, with placement parasitics,
   showed hold misses at FF on D pins of cross-domain paths, which share the one test clock in that
   mode, and on outputs launched early against the test clock's mean arrival. Only the full sign-off
