@@ -75,7 +75,7 @@ and ``tx_dll``'s ``a_clk`` and ``b_clk`` branches (up to 443 ps). The other sink
 380 ps (2,729 in 320 to 340, 15,674 in 340 to 360, 1,421 in 360 to 380). The tree was built and
 balanced with the M5 wire estimate; the router put those branches on lower layers and round the
 congestion. The failing setup endpoints lie in ``rx_queue`` (203), ``tx_dll`` (104) and
-``tx_ingress`` (66); the failing hold endpoints mostly in ``tx_ingress`` (96).
+``tx_ingress`` (66); 96 of the 183 failing hold endpoints lie in ``tx_ingress``.
 
 The worst paths, from a scratch session on the stage's database with global-route parasitics:
 
