@@ -73,8 +73,9 @@ by 100 ps. A scratch session listing the latest core_clk sinks on these parasiti
 where the overflow is: ``tx_ingress``'s beat rows (``g_beat[0]`` to ``g_beat[4]``, up to 478.7 ps)
 and ``tx_dll``'s ``a_clk`` and ``b_clk`` branches (up to 443 ps). The other sinks lie between 320 and
 380 ps (2,729 in 320 to 340, 15,674 in 340 to 360, 1,421 in 360 to 380). The tree was built and
-balanced with the M5 wire estimate; the router put those branches on lower layers and round the
-congestion. The failing setup endpoints lie in ``rx_queue`` (203), ``tx_dll`` (104) and
+balanced with the M5 wire estimate; on global-route parasitics those branches are slower (see the
+hold path below), which points to longer wires round the congestion. The layers and lengths of those
+wires were not read. The failing setup endpoints lie in ``rx_queue`` (203), ``tx_dll`` (104) and
 ``tx_ingress`` (66); 96 of the 183 failing hold endpoints lie in ``tx_ingress``.
 
 The worst paths, from a scratch session on the stage's database with global-route parasitics:
