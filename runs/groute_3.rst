@@ -101,8 +101,20 @@ x 0 to 300 um from west to east::
     y 105   35  71  55  79  67  63  80  88  88  83  79  79  88  43  75
 
 The tiles over ``tx_ingress`` (x 200 to 260 um) are 84 to 98% full, against a placement density of
-70%: the tree's buffers, the balancing buffers and the hold buffers were legalized into the corner
-after placement. In the area x 240 to 300 um, y 105 to 165 um, ``tx_ingress`` has 58% of the cell area
+70%. The same script on the earlier databases shows that the corner was already over that density
+after placement and repair at placement, and that the tree and the hold buffers filled it further:
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - tiles x 200 to 260 um, y 120 to 150 um
+   * - ``3_place``
+     - 79, 84, 83 and 84, 88, 85%
+   * - ``4_2_cts``
+     - 83, 92, 93 and 90, 97, 94%
+   * - ``5_1_global_route`` (after repair)
+     - 84, 96, 94 and 95, 98, 95% In the area x 240 to 300 um, y 105 to 165 um, ``tx_ingress`` has 58% of the cell area
 and ``tx_dll`` 32%.
 
 What follows for the next pass: the gated branches of the north-east corner need their wires
