@@ -117,6 +117,21 @@ after placement and repair at placement, and that the tree and the hold buffers 
      - 84, 96, 94 and 95, 98, 95% In the area x 240 to 300 um, y 105 to 165 um, ``tx_ingress`` has 58% of the cell area
 and ``tx_dll`` 32%.
 
+Why the corner is over the density: the global placement log of this placement shows that the
+placer did not use the 70% that the flow asks for::
+
+    [WARNING GPL-0302] Target density 0.7000 is too low for the available free area.
+    Automatically adjusting to uniform density 0.8600.
+    [INFO GPL-0016] Core area:                   45559.730 um^2
+    [INFO GPL-0017] Fixed instances area:        19434.834 um^2
+    [INFO GPL-0018] Movable instances area:      22464.048 um^2
+    [INFO GPL-0019] Utilization:                    85.987 %
+
+``flow/global_place.tcl`` blocks the whole lane band in the first global placement and maps each
+lane's cells into its slice only afterwards, so the lane cells are placed, and counted, in the area
+above the band. Everything there was spread at 86%; when the lane cells moved down into their slices
+they left the empty patches above the band that the picture shows, while the corner kept its 86%.
+
 What follows for the next pass: the gated branches of the north-east corner need their wires
 planned (a clock layer range that the router keeps to, or a rule the tree builder knows) and the
 corner fewer cells, before the tree is judged again; timing repair goes to the ECO round on the
