@@ -87,7 +87,10 @@ Open:
   again; [runs/groute_3.rst](runs/groute_3.rst)). The ECO round on the routed wires (`make eco`,
   [flow/eco.tcl](flow/eco.tcl)) is written and has not run.
 - Global routing ends with 584 overflow after ten iterations, nearly all in the north-east corner over
-  `tx_ingress`, whose tiles are 84 to 98% full after repair, and the rest in lane 0.
+  `tx_ingress`, whose tiles are 84 to 98% full after repair, and the rest in lane 0. The cause is in
+  global placement: with the lane band blocked and the lane cells still counted above it, the placer
+  raised its density from 70% to 86% (GPL-0302), and the corner kept that density after the lane
+  cells moved into their slices ([runs/groute_3.rst](runs/groute_3.rst)).
 - A scratch timing session of the `shift` constraints on the repaired tree, with placement parasitics,
   showed hold misses at FF on D pins of cross-domain paths, which share the one test clock in that
   mode, and on outputs launched early against the test clock's mean arrival. Only the full sign-off
