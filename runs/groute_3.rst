@@ -132,6 +132,13 @@ lane's cells into its slice only afterwards, so the lane cells are placed, and c
 above the band. Everything there was spread at 86%; when the lane cells moved down into their slices
 they left the empty patches above the band that the picture shows, while the corner kept its 86%.
 
+A scratch trial of a fix, not in the flow: after the lane cells were mapped into their slices, they
+were fixed there, the band blocked again and the rest placed again with ``global_placement
+-incremental -density 0.70``. The placer read the fixed lane cells on top of the blockage as fixed
+area twice (``Utilization: 95.548 %``), and the tile densities of its result equal those of the
+flow's ``3_1_global_place`` to the percent, so the incremental pass moved nothing. The re-placement
+has to count the band once, for example by fixing the lane cells without blocking the band again.
+
 What follows for the next pass: the gated branches of the north-east corner need their wires
 planned (a clock layer range that the router keeps to, or a rule the tree builder knows) and the
 corner fewer cells, before the tree is judged again; timing repair goes to the ECO round on the
