@@ -41,8 +41,11 @@ What the run shows:
 * Pin access was computed twice, 28 minutes in global routing and 41 minutes here (the second time
   with the fill in place).
 
-A trial with 8 threads on a scratch copy of the stage script and the same database was started to
-measure memory at that count; its figures are not in this record.
+A trial with 8 threads on a scratch copy of the stage script and the same database was run to
+measure memory at that count. Its pin access took 40 minutes; its router reported
+``Completing 20% with 0 violations`` and ``memory = 30336.38 (MB)`` 11 minutes into the first
+iteration (36 GB resident a minute earlier, against 31 GB at 20% with 12 threads). It was stopped
+there, at the end of the session, so 8 threads alone are not shown to fit.
 
 What follows for the next pass: fewer cells in the north-east corner and more routing room there,
 so that global routing converges without overflow at a larger adjustment; pin access once; and a
