@@ -66,7 +66,68 @@ foreach entry $lifted {
   }
 }
 
-# Legalized at once, so that the stage's database holds the lanes in their slices and no cell in a keep-out
+# Legalized at once, so that the lanes sit in their slices and no cell in a keep-out
+detailed_placement -max_displacement {60 60}
+check_placement
+
+# Third pass: the rest placed again at PLACE_DENSITY, the lane cells held where they now are. In the
+# passes above the lane cells were counted above the blocked band, so the placer raised its density to
+# 0.86 (GPL-0302) and the north-east corner stayed at 79 to 88% once the lanes had left (runs/place_3.rst).
+# Here the band counts once: each band row's free space between the held cells is blocked, and the
+# held cells themselves are fixed area. (An incremental placement places only unplaced cells, so this
+# is a full one from the current positions.)
+set held {}
+set saved {}
+foreach region [$block getRegions] {
+  set box [lindex [$region getBoundaries] 0]
+  set members {}
+  foreach group [$region getGroups] {
+    foreach inst [$group getInsts] {
+      lappend members $inst
+      lappend held $inst
+      $inst setPlacementStatus FIRM
+    }
+  }
+  lappend saved [list [$region getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax] $members]
+}
+foreach region [$block getRegions] {
+  foreach group [$region getGroups] { odb::dbGroup_destroy $group }
+  odb::dbRegion_destroy $region
+}
+set occupied [dict create]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[$box yMin] >= $band_top || [[$inst getMaster] isBlock]} continue
+  dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax]]
+}
+set gaps {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] >= $band_top} continue
+  set spans {}
+  if {[dict exists $occupied [$box yMin]]} { set spans [lsort -integer -index 0 [dict get $occupied [$box yMin]]] }
+  lappend spans [list [$core xMax] [$core xMax]]
+  set x [$core xMin]
+  foreach span $spans {
+    lassign $span west east
+    if {$west > $x} { lappend gaps [odb::dbBlockage_create $block $x [$box yMin] $west [$box yMax]] }
+    set x [expr {max($x, $east)}]
+  }
+}
+puts "third pass: [llength $held] lane cells held, [llength $gaps] band gaps blocked"
+global_placement -density $::env(PLACE_DENSITY)
+foreach gap $gaps { odb::dbBlockage_destroy $gap }
+foreach entry $saved {
+  lassign $entry name x0 y0 x1 y1 members
+  set region [odb::dbRegion_create $block $name]
+  odb::dbBox_create $region $x0 $y0 $x1 $y1
+  $region setRegionType EXCLUSIVE
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $members {
+    $group addInst $inst
+    $inst setPlacementStatus PLACED
+  }
+}
 detailed_placement -max_displacement {60 60}
 check_placement
 
