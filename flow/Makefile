@@ -106,7 +106,9 @@ $(eval $(call stage,6_final,$(RESULTS)/5_2_route.odb,final.tcl clock_report.tcl)
 $(eval $(call stage,5_3_eco,$(RESULTS)/5_2_route.odb,eco.tcl clock_report.tcl lane_slices.tcl,$(BOTH_CORNERS)))
 $(RESULTS)/5_3_eco.odb: override NUM_CORES = 6
 
-# Detailed routing is most of the run time, so it takes twelve of the fifteen cores
+# Pin access (in global routing) and detailed routing are most of the run time, so they take twelve
+# of the fifteen cores
+$(RESULTS)/5_1_global_route.odb: override NUM_CORES = 12
 $(RESULTS)/5_2_route.odb: override NUM_CORES = 12
 
 # Chains, domains and lengths on the stitched database

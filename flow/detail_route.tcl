@@ -15,9 +15,12 @@ filler_placement $fill_cells
 check_placement
 global_connect
 
+# Pin access is the global-route stage's (its access points are stored in the database, and fill adds
+# no pin): computed again here it took 41 minutes (runs/route_1.rst). The number of iterations is
+# bounded by DETAIL_ROUTE_END_ITER, so that a pass ends with a database, clean or not.
 set_routing_layers -signal M2-M7 -clock M4-M7
-detailed_route -output_drc $::env(REPORTS_DIR)/5_2_route_drc.rpt \
-  -drc_report_iter_step 5 -verbose 1
+detailed_route -output_drc $::env(REPORTS_DIR)/5_2_route_drc.rpt -no_pin_access \
+  -droute_end_iter $::env(DETAIL_ROUTE_END_ITER) -drc_report_iter_step 1 -verbose 1
 
 # ASAP7's technology LEF has no antenna rules and the library no diode, so there is nothing to repair;
 # the check still runs and writes its report

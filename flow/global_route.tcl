@@ -21,7 +21,8 @@ foreach net [$block getNets] {
 }
 puts "clock nets on the default rule: $cleared"
 
-# Overflow is reported rather than fatal, so that a congested run still leaves its database to judge
+# Overflow is reported rather than fatal, so that a congested run still leaves its database to judge.
+# The access points are stored in the database; detailed routing reuses them (-no_pin_access).
 pin_access
 global_route -allow_congestion -congestion_iterations 10 -verbose \
   -congestion_report_file $::env(REPORTS_DIR)/5_1_congestion.rpt
