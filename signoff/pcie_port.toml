@@ -29,6 +29,18 @@ model = ["rtl/macros/fakeregfile_64x64.sv"]
 name = "fakeregfile_128x64"
 model = ["rtl/macros/fakeregfile_128x64.sv"]
 
+# Register map (interface specification, section Registers): no register has a writable field above
+# bit 27, and every register reads bits 29 and 31 as 0 (ID is 0x5043_0501; the rest are reserved there)
+[[allow]]
+what = "constant_output"
+names = ["apb_prdata[29]", "apb_prdata[31]"]
+reason = "bits 29 and 31 read 0 in every register of the map, ID included"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "no register of the map has a writable field above bit 27, so writes there are ignored"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
