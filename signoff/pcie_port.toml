@@ -41,6 +41,57 @@ what = "unread_input"
 names = ["apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
 reason = "no register of the map has a writable field above bit 27, so writes there are ignored"
 
+# Crossings (specification, Clocking and crossings). All functional clocks are asynchronous to one another.
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_lane[*].u_lane_rx.fifo.write_gray", "g_lane[*].u_lane_rx.fifo.write_bin", "g_lane[*].u_lane_rx.fifo.read_gray",
+        "u_tx_fifo.wr_gray", "u_tx_fifo.wr_bin[3]", "u_tx_fifo.rd_gray", "u_tx_fifo.rd_bin[3]"]
+reason = "FIFO pointers in Gray code into two-flop synchronizers; synthesis merged each pointer's top Gray bit with the equal binary bit, so the binary name carries it"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_lane[*].u_lane_rx.aligner.locked"]
+reason = "each lane's block lock, a level, into a two-flop synchronizer on core_clk (ltssm_lane_locked)"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.request", "u_apb_regs.acknowledge"]
+reason = "four-phase APB request and acknowledge, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["g_lane[*].u_lane_rx.fifo.row[*].data", "g_lane[*].u_lane_rx.fifo.row[*].kind"]
+to = ["g_lane[*].u_lane_rx.fifo.read_data", "g_lane[*].u_lane_rx.fifo.read_kind"]
+reason = "lane elastic FIFO words, read only where the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_tx_fifo.g_row[*].row_data"]
+to = ["u_tx_fifo.pipe_tx_data"]
+reason = "transmit FIFO words, read only where the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.hold_addr", "u_apb_regs.hold_wdata", "u_apb_regs.hold_write"]
+reason = "APB address and write data, held while the request is high and taken by the core on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.core_rdata", "u_apb_regs.core_error"]
+to = ["u_apb_regs.apb_prdata", "u_apb_regs.apb_pslverr"]
+reason = "core read data and error, held while the acknowledge is high and taken on the APB side on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "other"
+from = ["u_apb_regs.reset_hold"]
+to = ["u_apb_regs.u_reset_sync.meta"]
+reason = "core reset indication: the OR of a six-bit core_clk count that only loads all ones or counts down, so it rises monotonically and falls from one bit; it enters a two-flop synchronizer on apb_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "rx_rst_n", "tx_rst_n", "apb_rst_n"]
+reason = "each asynchronous reset reaches flops only through a reset synchronizer per domain (specification, Resets)"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
