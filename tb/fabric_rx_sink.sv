@@ -17,6 +17,7 @@ module fabric_rx_sink (
   logic [386:0] last_beat;
   bit in_tlp = 0;
   bit reset_seen = 0;
+  bit released = 0;
   tlp_t current;
   int beat;
   int beats;
@@ -86,13 +87,16 @@ module fabric_rx_sink (
     if (!core_rst_n) begin
       reset_seen = 1;
       held = 0;
+    end else begin
+      released = 1;
     end
     if (held && (!fab_rx_valid || beat_now != last_beat))
       error("fab_rx: beat changed or withdrawn before it moved");
     fab_rx_ready = next_ready();
     held = fab_rx_valid && !fab_rx_ready && core_rst_n;
     last_beat = beat_now;
-    if (fab_rx_valid && fab_rx_ready)
+    // Until the power-on reset has flushed the core reset synchronizer the port shows start values
+    if (fab_rx_valid && fab_rx_ready && released)
       take_beat();
   end
 

@@ -378,6 +378,9 @@ module pcie_port_tb;
     tx_rst_n = 1;
     #3;
     core_rst_n = 1;
+
+    // ltssm_retrain is undefined in the first core_clk edges of the power-on reset
+    retrains = 0;
     wait_active(6000.0);
     $display("%0.3f ns link active, DUT InitFC VC0 P %0d/%0d NP %0d/%0d Cpl %0d/%0d", $realtime,
              dut_initfc_hdr[0], dut_initfc_data[0], dut_initfc_hdr[1], dut_initfc_data[1],
