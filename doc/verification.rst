@@ -201,6 +201,16 @@ Known weaknesses
   same index sits earlier in the word, and rx_queue's early pair bit.
 * All 12 runs together take about 25 s of run time under sign-off on a loaded machine, close to the
   40 s budget.
+* The fabric sink scores beats, and the bench counts ``ltssm_retrain`` pulses, only from the first
+  release of ``core_rst_n``. Before it the reset synchronizers still hold their start values (they
+  have no reset of their own, so that the early and late outputs change on a clock edge), and gate
+  runs from random and all-ones starts showed a beat and one or two retrain pulses in the first two
+  core edges. Outputs in that window are not checked at all.
+* Sign-off's ``rtl`` comparison of the netlist with the RTL is not proved. Synthesis recodes
+  registers without a reset to one-hot (``stage_kind`` in ``rx_queue``, ``kind`` in the aligner) and
+  merges identical registers (the FIFOs' read selects, ``t_shift`` in ``tx_dll``), and the comparison
+  then loses its register pairs. Bounded checks of ``vc_arbiter`` (17 cycles) and the aligner (19
+  cycles) found no difference; nothing longer was run.
 * In the ``shift`` constraints all eleven clock ports carry the one test clock, so paths between
   functional domains are timed as paths within it. A scratch timing session on the repaired tree's
   database (placement parasitics, FF) found hold misses on the D pins of such paths, for example

@@ -76,9 +76,8 @@ export CLOCK_BALANCE_CELL      = BUFx4_ASAP7_75t_SL
 # north-east corner and the lane band; 0.10 left 12,258 (runs/groute_2.rst).
 export ROUTING_LAYER_ADJUSTMENT = 0.10
 
-# Detailed routing: at most this many iterations (the tool's default is 64). Iteration 0 alone took
-# over 55 minutes at 12 threads on the groute_3 database (runs/route_1.rst), and the first three
-# iterations each work over the whole die, so the first full pass stops after two.
+# Detailed routing: the last iteration, counted from 0 (the tool's default is 64). At 2 the router
+# ran a third iteration after two full ones of 73 and 91 minutes at 12 threads (runs/route_2.rst).
 export DETAIL_ROUTE_END_ITER = 2
 
 # ECO round on the routed database (flow/eco.tcl): hold margin on extracted parasitics

@@ -141,3 +141,47 @@ so every timing figure here is an estimate. Records of the runs are beside this 
      - 100,229 at 60% of the first iteration
      - 144,887 standard cells, 6,731 taps, 119,487 fill
      - as groute_3
+   * - :doc:`place_3`
+     - 6f6f7af
+     - detailed placement, third global placement pass
+     - -2.4 (2 endpoints, ideal clocks)
+     - -0.003
+     - met
+     - not run
+     - not run
+     - not run
+     - 135,654 after resizing
+     - north-east tiles 67 to 70% (were 79 to 88%)
+   * - :doc:`cts_5`
+     - 6f6f7af
+     - scan chains, clock tree, leaf balancing (1,292 buffers), timing repair
+     - -1.4 (2 endpoints; insertion 349 ps mean, 389 largest, skew 55 ps)
+     - -0.002
+     - tx_clk +48.4, others met
+     - met at FF on every clock (4,361 hold buffers)
+     - not run
+     - not run
+     - 141,958 logic, 14 macros, 6,731 taps, 2,085 tree buffers
+     - not summed
+   * - :doc:`groute_4`
+     - 6f6f7af
+     - global route on the cts_5 database
+     - -24.0 on global-route parasitics (102 endpoints; insertion 361 ps mean, 405 largest, skew 67 ps)
+     - -0.66
+     - rx_clk0 -62.3 (5 endpoints), tx_clk +44.5, others met
+     - core_clk -18.0 at FF (57 endpoints), rx_clk0 -0.6 (1)
+     - 25 after ten iterations (lane 0's west column)
+     - not run
+     - as cts_5
+     - as cts_5
+   * - :doc:`route_2`
+     - 6f6f7af
+     - detailed route, two full iterations at 12 threads; a third started
+     - not timed
+     - not timed
+     - not timed
+     - as groute_4
+     - 25 (global route)
+     - 89,774 after the second iteration
+     - as cts_5, with fill
+     - as cts_5

@@ -11,10 +11,9 @@ scrambled and handed to the PHY on `tx_clk`. The specification is in [doc/](doc/
 
 ![Design at global route](runs/layout_groute.png)
 
-The design at global route (run `groute_3`, cells coloured by module; fill, taps and wires not
+The design at global route (run `groute_4`, cells coloured by module; fill, taps and wires not
 drawn): receive macros in the north-west, replay macros in the north-east, eight lane slices in lane
-order along the south edge, each filled to about 45%. Written by `scripts/layout_image.tcl` from the
-stage's database.
+order along the south edge. Written by `scripts/layout_image.tcl` from the stage's database.
 
 ## Targets and results
 
@@ -24,22 +23,22 @@ netlist, one set of parasitics, no block models.
 
 | target | required | measured | run, commit |
 |---|---|---|---|
-| core_clk setup at SS | 0.941 ns, WNS 0 at sign-off | -16.3 ps (2 endpoints) after the tree and repair on placement parasitics; -348.9 ps (389 endpoints, most in `rx_queue`, `tx_dll` and `tx_ingress`) on global-route parasitics | cts_4, groute_3 (6f6f7af) |
-| hold at FF | met | core_clk -2.7 ps (2 endpoints) on placement parasitics; -88.6 ps (183 endpoints, about half in `tx_ingress`) and rx_clk0 -2.6 ps on global-route parasitics | cts_4, groute_3 (6f6f7af) |
-| rx_clk0-7, tx_clk, apb_clk setup at SS | met | rx and apb met; tx_clk +0.3 ps after repair, -21.7 ps (7 endpoints) on global-route parasitics | cts_4, groute_3 (6f6f7af) |
+| core_clk setup at SS | 0.941 ns, WNS 0 at sign-off | -1.4 ps (2 endpoints) after the tree and repair on placement parasitics; -24.0 ps (102 endpoints) on global-route parasitics; not timed on routed wires | cts_5, groute_4 (6f6f7af) |
+| hold at FF | met | met on every clock after repair (placement parasitics); core_clk -18.0 ps (57 endpoints) and rx_clk0 -0.6 ps on global-route parasitics | cts_5, groute_4 (6f6f7af) |
+| rx_clk0-7, tx_clk, apb_clk setup at SS | met | met after repair; rx_clk0 -62.3 ps (5 endpoints) on global-route parasitics, tx_clk +44.5 ps | cts_5, groute_4 (6f6f7af) |
 | receive throughput (workload run) | at least 230 Gb/s | 238.3 Gb/s | test=workload, 6f6f7af |
 | lane pins to Ack/Nak decision | at most 24 core cycles | at most 31.6 cycles to the Ack DLLP at the pins, against 40 (24 plus 16 for the transmit path); the decision itself is not visible at the ports | test=skew at +-5300 ppm, 959688b |
 | skew run: 5,300 ppm and 5 ns of lane skew | every TLP delivered | passes at +5,300 and -5,300 ppm; 100 us at -5,300 ppm without partner elastic buffer over- or underflow | test=skew, 959688b |
-| cells | about 50,000 (estimate) | 133,681 after synthesis; 144,887 standard cells and 6,731 taps after the tree and repair | cts_4, 6f6f7af |
+| cells | about 50,000 (estimate) | 133,681 after synthesis; 141,958 logic cells, 2,085 tree buffers, 14 macros and 6,731 taps after the tree and repair | cts_5, 6f6f7af |
 | SRAMs | 14 | 2 x 256x128, 4 x 128x64, 8 x 64x64 | |
 | elastic FIFO depth | 8 to 16, at least 14 for 5 ns of skew | 16 | |
-| SLVT share | at most 35% | 23.7% of standard cells (`make check-slvt` on the global-route database) | groute_3, 6f6f7af |
-| outline | 2:1 at 54% starting utilization | 301.86 x 150.93 um core at 54%; 63.3% after the tree and repair (`make check-density`) | groute_3 |
+| SLVT share | at most 35% | 23.3% of cells after placement and resizing; 23.7% on the `groute_3` database (`make check-slvt`); not yet checked on a routed database | place_3, groute_3 (6f6f7af) |
+| outline | 2:1 at 54% starting utilization | 301.86 x 150.93 um core at 54%; 63.3% after the tree and repair (`make check-density`, groute_3) | groute_3 |
 | lane slice density | at most 70% | 44.6 to 45.3% after the tree and repair (`make check-density`), from a starting density of 40% | groute_3 |
-| core_clk insertion delay | at most 350 ps | 332.7 ps mean, 376.3 ps largest at SS on placement parasitics (missed); 350.3 mean, 478.7 largest on global-route parasitics, the late ones on gated leaves of `tx_ingress` and `tx_dll` in the north-east corner | cts_4, groute_3 |
-| skew per domain | at most 80 ps | core_clk 60.6 ps at SS and 37.2 at FF on placement parasitics, 152.9 and 134.6 on global-route parasitics (missed); rx_clk0 33.5, tx_clk 25.1, apb_clk 7.9 at SS on global-route parasitics | cts_4, groute_3 |
+| core_clk insertion delay | at most 350 ps | 348.6 ps mean, 388.8 ps largest at SS on placement parasitics (missed); 360.8 mean, 405.3 largest on global-route parasitics. The latest leaves drive an SRAM clock pin and about 30 `vc_arbiter` flops | cts_5, groute_4 |
+| skew per domain | at most 80 ps | core_clk 54.8 ps at SS and 43.3 at FF on placement parasitics, 66.9 and 55.1 on global-route parasitics; rx_clk 16 to 31, tx_clk 26.3, apb_clk 5.0 at SS on global-route parasitics; not measured on routed wires | cts_5, groute_4 |
 | Gray bus skew and delay at SS and FF | at most 150 ps and 500 ps | 138.7 and 220.0 ps at SS, 76.0 and 110.9 at FF, placement parasitics of an earlier tree (not on routed wires yet) | cts_2 |
-| static IR drop | at most 3% per rail | not measured: detailed routing had not finished | |
+| static IR drop | at most 3% per rail | not measured: the design is not yet routed to the end | |
 | line and branch coverage | at least 90% each | 98.8% of lines, 98.0% of branches | signoff coverage, 4151f7b |
 | mutants caught | 26 of 30 and 14 of 20 | 27 of 30 and 18 of 20 | signoff mutants in a clean CI checkout, 4151f7b |
 | no control output unknown after reset | none | none of 22 control bits unknown over 398 samples (`make reset-x`, synthesized netlist) | 6f6f7af |
@@ -57,8 +56,10 @@ Closed:
 - RTL of every unit at full size with all 14 macros, and a self-checking top-level bench of 12 runs
   with a link partner model. All runs pass, and the bench catches 27 of 30 mutants and 18 of 20
   control mutants. Coverage and mutants run in CI.
-- Constraints for `func` and `shift`, and the flow from synthesis through scan stitching, the clock
-  tree with leaf balancing, timing repair and global routing, with a database after every stage.
+- Constraints for `func` and `shift`, and the flow from synthesis through placement (three global
+  placement passes, the last with the lanes held in their slices), scan stitching, the clock tree
+  with leaf balancing, timing repair, global routing and detailed routing, with a database after
+  every stage.
   The early sign-off run on the repaired tree's database passes (lock, taps, exceptions, constrained,
   sdc), and so do the sign-off groups lock, design, bench, coverage, mutants and size on the frozen
   RTL (`signoff run --only` of those groups), both at commit 19616cf.
@@ -71,30 +72,44 @@ Closed:
   and tried on an unrouted database.
 
 Open:
-- The first full pass to GDS and sign-off is not finished: detailed routing of the `groute_3`
-  database ran out of memory (49 GB at 12 threads) 55 minutes into its first iteration, with
-  100,229 violations at 60% of it ([runs/route_1.rst](runs/route_1.rst)). So there is no routed
-  database yet, and no GDS of a routed design, no extracted SPEF, no IR drop, no views of a routed
-  design, no full `signoff run` in either mode and no signoff/pending rows from one. The own checks
-  (`make checks`, `reset-x`, `scan-shift`) have not run on a routed netlist.
-- core_clk misses both clock targets on global-route parasitics: 478.7 ps largest insertion against
-  350 and 152.9 ps skew against 80 at SS ([runs/groute_3.rst](runs/groute_3.rst)). On placement
-  parasitics, leaf balancing had brought the skew to 60.6 ps ([runs/cts_4.rst](runs/cts_4.rst)); the
-  late sinks on routed estimates all sit on 15 gated leaf nets in the congested north-east corner.
-  The largest insertion also misses on placement parasitics (376.3 ps); the trunk is not written.
-- Setup and hold are not closed on global-route parasitics (core_clk -348.9 ps setup at SS, -88.6 ps
-  hold at FF). Repair at global route was tried and stopped (each repeater made the router maze-route
-  again; [runs/groute_3.rst](runs/groute_3.rst)). The ECO round on the routed wires (`make eco`,
-  [flow/eco.tcl](flow/eco.tcl)) is written and has not run.
-- Global routing ends with 584 overflow after ten iterations, nearly all in the north-east corner over
-  `tx_ingress`, whose tiles are 84 to 98% full after repair, and the rest in lane 0. The cause is in
-  global placement: with the lane band blocked and the lane cells still counted above it, the placer
-  raised its density from 70% to 86% (GPL-0302), and the corner kept that density after the lane
-  cells moved into their slices ([runs/groute_3.rst](runs/groute_3.rst)).
-- A scratch timing session of the `shift` constraints on the repaired tree, with placement parasitics,
-  showed hold misses at FF on D pins of cross-domain paths, which share the one test clock in that
-  mode, and on outputs launched early against the test clock's mean arrival. Only the full sign-off
-  run can judge them; no fix is in yet.
+- The first full pass to GDS and sign-off is not finished. Detailed routing of the `groute_4`
+  database ran two full iterations at 12 threads (73 and 91 minutes, about 45 GB with swap) and
+  ended the second with 89,774 violations, mostly end-of-line keep-out and shorts on M2 to M4
+  ([runs/route_2.rst](runs/route_2.rst)). `DETAIL_ROUTE_END_ITER = 2` was meant as two iterations,
+  but the router counts its last iteration from 0 and started a third, which the session had no time
+  to wait for. So there is no routed database from this pass yet, and no GDS of a routed design, no
+  extracted SPEF, no IR drop, no views of a routed design, no full `signoff run` in either mode and
+  no signoff/pending rows from one. The own checks (`make checks`, `reset-x`, `scan-shift`) have not
+  run on a routed netlist. The machine (47 GB) needs about 48 GB of swap to route the design; the
+  swap files were added by hand and are not part of the flow.
+- Sign-off checks run ahead of routing on a stand-in (the global-route database under a scratch
+  configuration, the netlist being the routed one's less fill): size and equiv pass; structure and
+  crossings pass after the register map's constant bits and the crossing table were listed in
+  signoff/pcie_port.toml; gatesim failed all 24 items, and the cause was the bench scoring outputs
+  in the first core edges of the power-on reset, which the reset scheme leaves undefined (fixed in
+  tb/, rerun pending); rtl fails with 5 registers that differ and 7,865 unmatched. The registers
+  that differ are ones that synthesis recoded to one-hot from a register without reset
+  (`rx_queue` `stage_kind`, the aligner's `kind`) or merged with an identical copy; no functional
+  mismatch was found in bounded checks of the modules, but the full comparison is not proved.
+  The next pass gives those registers a reset or keeps their encoding, and resynthesizes.
+- core_clk misses its insertion target: 388.8 ps largest at SS on placement parasitics and 405.3 ps
+  on global-route parasitics, against 350. The latest leaves each drive an SRAM clock pin and about
+  30 flops. Skew is within 80 ps at both stages ([runs/cts_5.rst](runs/cts_5.rst),
+  [runs/groute_4.rst](runs/groute_4.rst)). The trunk is not written.
+- Setup and hold are not closed on global-route parasitics (core_clk -24.0 ps setup at SS and
+  -18.0 ps hold at FF, rx_clk0 -62.3 ps setup on 5 endpoints). The ECO round on the routed wires
+  (`make eco`, [flow/eco.tcl](flow/eco.tcl)) is written and has not run.
+- Global routing ends with 25 overflow, all in one gcell column of lane 0's slice. The north-east
+  corner, which held 459 of 480 congested tiles before, is clear since global placement spreads the
+  rest again once the lanes sit in their slices ([runs/place_3.rst](runs/place_3.rst)).
+- A scratch timing session of the `shift` constraints on an earlier repaired tree showed hold misses
+  at FF on D pins of cross-domain paths, which share the one test clock in that mode, and on outputs
+  launched early against the test clock's mean arrival. Only the full sign-off run can judge them;
+  no fix is in yet.
+- The stage summary's cell count (`report_cell_counts` in flow/clock_report.tcl) counts only hold
+  buffers named at the top level (1,776 of 4,402 in `cts_5`).
+- CI took 47 minutes on the last landing (aim 20). CI now runs the flow through placement beside the
+  bench targets; the time of that change is not measured yet.
 - Known weaknesses and what the bench does not test yet are listed in
   [doc/verification.rst](doc/verification.rst).
 
@@ -118,6 +133,10 @@ model` only). `build/` holds every generated file and is never committed.
 | `make model` | both Murphi models (not in CI) |
 | `make picture` | the placement picture above |
 
-CI (`.ci/run`) installs pytest from PyPI and runs the targets of `make ci` one after another. From a
-clean checkout it took 26 minutes on this machine (commit 4151f7b): 8 for the bench and mutants, 1 for
-the unit benches, 12 for the flow through global placement and its checks, 5 for early sign-off.
+CI (`.ci/run`) installs pytest from PyPI and runs the targets of `make ci`, the flow through global
+placement in the background beside the bench, mutants, unit benches and model tests. From a clean
+checkout the serial version took 26 minutes on this machine at commit 4151f7b and 47 minutes on the
+CI machine at the last landing.
+
+Detailed routing needs about 45 GB of memory at 12 threads (runs/route_2.rst). On a machine of 47 GB
+add swap before `make route`.
