@@ -93,5 +93,16 @@ after the tree and repair. What closure should try first: a larger layer adjustm
 that the north-east corner is gone, and fewer repair and balancing cells (1,292 balancing and 4,361
 hold buffers).
 
+Where the violations are, from the router's report after the second iteration
+(``5_2_route_drc.rpt-1.rpt``, 47,406 markers with a box), counted in tiles of 20 x 15 um:
+
+* 14,018 in lane 0's slice at the west end of the band (x 0 to 20 um, y 0 to 45 um), and 4,000 to
+  6,000 in each of the slices of lanes 1, 2 and 7;
+* 3,388 in one column at x 100 to 120 um, y 60 to 105 um, along the east side of the receive macros;
+* a few hundred or fewer in every other tile, the north-east corner included.
+
+The lane slices hold only about 45% cells, but their aligner and FIFO logic is wire-heavy, and the
+global router's view (25 overflow, all in lane 0) understates how hard they are to route in detail.
+
 What was not run after this: the final database, GDS, SPEF, IR drop, the views and the full sign-off
 run on a routed design.
