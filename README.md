@@ -85,9 +85,9 @@ Open:
 - Sign-off checks run ahead of routing on a stand-in (the global-route database under a scratch
   configuration, the netlist being the routed one's less fill): size and equiv pass; structure and
   crossings pass after the register map's constant bits and the crossing table were listed in
-  signoff/pcie_port.toml; gatesim failed all 24 items, and the cause was the bench scoring outputs
-  in the first core edges of the power-on reset, which the reset scheme leaves undefined (fixed in
-  tb/, rerun pending); rtl fails with 5 registers that differ and 7,865 unmatched. The registers
+  signoff/pcie_port.toml; gatesim failed all 24 items, because the bench scored outputs in the
+  first core edges of the power-on reset, which the reset scheme leaves undefined; with that fixed in
+  tb/ it passes 24 of 24; rtl fails (listed in signoff/pending) with 5 registers that differ and 7,865 unmatched. The registers
   that differ are ones that synthesis recoded to one-hot from a register without reset
   (`rx_queue` `stage_kind`, the aligner's `kind`) or merged with an identical copy; no functional
   mismatch was found in bounded checks of the modules, but the full comparison is not proved.
