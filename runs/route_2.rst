@@ -82,9 +82,16 @@ Two things went wrong with the plan for this run:
 * ``-droute_end_iter 2`` did not stop the router after two iterations; it started a third (``Start
   2nd optimization iteration``), so the option counts its last iteration from 0. A value of 1 gives
   two iterations.
-* Each iteration works over the whole die and took 73 and 91 minutes. At that rate the third ends
-  about three and a half hours after the start, too late in this session for the final database, the
-  GDS and a full sign-off run after it.
+* Each iteration works over the whole die and took 73 and 91 minutes. The third took 63 minutes and
+  did not reduce the count::
+
+      [INFO DRT-0199]   Number of violations = 89909.
+      [INFO DRT-0267] cpu time = 10:17:49, elapsed time = 01:03:17, memory = 42308.52 (MB), peak = 46795.44 (MB)
+      [INFO ANT-0002] Found 0 net violations.
+
+  The stage wrote its database about four hours after it started, too late in this session for a
+  full sign-off run after it. ASAP7's technology LEF has no antenna rules, so the antenna count of 0
+  says nothing.
 
 Why so many violations at 25 global-route overflow: the router reports most of them as end-of-line
 keep-out and shorts on M2 to M4, where global routing at a layer adjustment of 0.10 left 37 to 50% of

@@ -176,12 +176,12 @@ so every timing figure here is an estimate. Records of the runs are beside this 
      - as cts_5
    * - :doc:`route_2`
      - 6f6f7af
-     - detailed route, two full iterations at 12 threads; a third started
+     - detailed route, three iterations at 12 threads (four hours)
      - not timed
      - not timed
      - not timed
      - as groute_4
      - 25 (global route)
-     - 89,774 after the second iteration
+     - 89,909 after the third iteration (89,774 after the second)
      - as cts_5, with fill
      - as cts_5

@@ -73,15 +73,15 @@ Closed:
 
 Open:
 - The first full pass to GDS and sign-off is not finished. Detailed routing of the `groute_4`
-  database ran two full iterations at 12 threads (73 and 91 minutes, about 45 GB with swap) and
-  ended the second with 89,774 violations, mostly end-of-line keep-out and shorts on M2 to M4
-  ([runs/route_2.rst](runs/route_2.rst)). `DETAIL_ROUTE_END_ITER = 2` was meant as two iterations,
-  but the router counts its last iteration from 0 and started a third, which the session had no time
-  to wait for. So there is no routed database from this pass yet, and no GDS of a routed design, no
-  extracted SPEF, no IR drop, no views of a routed design, no full `signoff run` in either mode and
-  no signoff/pending rows from one. The own checks (`make checks`, `reset-x`, `scan-shift`) have not
-  run on a routed netlist. The machine (47 GB) needs about 48 GB of swap to route the design; the
-  swap files were added by hand and are not part of the flow.
+  database ran three iterations at 12 threads (73, 91 and 63 minutes, about 45 GB with swap) and
+  wrote its database with 89,909 violations, mostly end-of-line keep-out and shorts on M2 to M4 in
+  lane 0's slice and along the receive macros' east side ([runs/route_2.rst](runs/route_2.rst)).
+  `DETAIL_ROUTE_END_ITER = 2` was meant as two iterations, but the router counts its last iteration
+  from 0. The final database, GDS, SPEF, IR drop, the views and the full `signoff run` in both modes
+  were not reached in the session, so there are no signoff/pending rows from a full run. The own
+  checks (`make checks`, `reset-x`, `scan-shift`) have not run on a routed netlist. The machine
+  (47 GB) needs about 48 GB of swap to route the design; the swap files were added by hand and are
+  not part of the flow.
 - Sign-off checks run ahead of routing on a stand-in (the global-route database under a scratch
   configuration, the netlist being the routed one's less fill): size and equiv pass; structure and
   crossings pass after the register map's constant bits and the crossing table were listed in
