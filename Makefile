@@ -41,8 +41,8 @@ early-global: $(GLOBAL_PLACED)
 
 # Layout picture for the README, 640 pixels wide with a 32-colour palette, from the newest stage that
 # the README shows
-PICTURE_DATABASE ?= build/flow/results/asap7/pcie_port/base/4_3_cts_repair.odb
-PICTURE ?= runs/layout_cts.png
+PICTURE_DATABASE ?= build/flow/results/asap7/pcie_port/base/6_final.odb
+PICTURE ?= runs/layout_route.png
 picture: $(PICTURE_DATABASE)
 	DATABASE=$(PICTURE_DATABASE) IMAGE=build/layout_full.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit scripts/layout_image.tcl
@@ -55,11 +55,13 @@ ci: bench-mutants unit test-model ci-place check-floorplan-cases check-views-cas
 
 # Full sign-off from a clean checkout: the flow to GDS and the views, the signoff command in full, then
 # the project's own scripts and their bad inputs. Every part runs, and the target fails if any failed.
+# --record writes the run's figures to runs/signoff.csv
+SIGNOFF_FLAGS ?= --record
 SIGNOFF_SCRIPTS = checks reset-x scan-shift checks-cases netlist-cases check-views-cases
 signoff:
 	$(MAKE) final gds spef views
 	@status=0; \
-	signoff run $(CONFIG) --out build/signoff/full -j $(JOBS) || status=1; \
+	signoff run $(CONFIG) --out build/signoff/full -j $(JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	for target in $(SIGNOFF_SCRIPTS); do \
 	  $(MAKE) --no-print-directory $$target || { echo "make signoff: $$target failed"; status=1; }; \
 	done; \

@@ -185,3 +185,14 @@ so every timing figure here is an estimate. Records of the runs are beside this 
      - 89,909 after the third iteration (89,774 after the second)
      - as cts_5, with fill
      - as cts_5
+   * - :doc:`signoff_1`
+     - 6f6f7af
+     - final database, GDS, SPEF, views and the full sign-off run on the route_2 database
+     - -59.8 at SS on extracted parasitics (571 endpoints; insertion 356 ps mean, 411 largest, skew 83 ps)
+     - not summed by clock (-27.1 ns over every clock)
+     - rx_clk0 -256.6 (153), rx_clk1 -100.5 (96), others met; tx_clk +153.9
+     - func -42.0 at FF (157); shift -220.9 at SS (671)
+     - 25 (global route)
+     - 78,457 router markers, 20,185 shorts; 4,287 DRC markers in 100 of 496 windows
+     - 145,819 placed cells
+     - 22,951 cells, 5,805 macros

@@ -9,107 +9,92 @@ TLPs from the fabric are credit-gated, numbered, kept for replay in two more SRA
 scrambled and handed to the PHY on `tx_clk`. The specification is in [doc/](doc/index.rst), with the ports and registers in
 [doc/interface.rst](doc/interface.rst).
 
-![Design at global route](runs/layout_groute.png)
+![Design after detailed routing](runs/layout_route.png)
 
-The design at global route (run `groute_4`, cells coloured by module; fill, taps and wires not
+The design after detailed routing (run `route_2`, cells coloured by module; fill, taps and wires not
 drawn): receive macros in the north-west, replay macros in the north-east, eight lane slices in lane
-order along the south edge. Written by `scripts/layout_image.tcl` from the stage's database.
+order along the south edge. Written by `scripts/layout_image.tcl` from the final database.
 
 ## Targets and results
 
 Figures name the run and the RTL commit they come from. Timing rests on the typical-only macro views,
 so every timing figure is an estimate. The design is flat, so its sign-off timing is flat timing: one
-netlist, one set of parasitics, no block models.
+netlist, one set of parasitics, no block models. `signoff_1` is the first full sign-off run, on the
+`route_2` database, whose detailed route ended with 89,909 violations, so its timing and drop include
+the detours and shorts of an unfinished route.
 
 | target | required | measured | run, commit |
 |---|---|---|---|
-| core_clk setup at SS | 0.941 ns, WNS 0 at sign-off | -1.4 ps (2 endpoints) after the tree and repair on placement parasitics; -24.0 ps (102 endpoints) on global-route parasitics; not timed on routed wires | cts_5, groute_4 (6f6f7af) |
-| hold at FF | met | met on every clock after repair (placement parasitics); core_clk -18.0 ps (57 endpoints) and rx_clk0 -0.6 ps on global-route parasitics | cts_5, groute_4 (6f6f7af) |
-| rx_clk0-7, tx_clk, apb_clk setup at SS | met | met after repair; rx_clk0 -62.3 ps (5 endpoints) on global-route parasitics, tx_clk +44.5 ps | cts_5, groute_4 (6f6f7af) |
-| receive throughput (workload run) | at least 230 Gb/s | 238.3 Gb/s | test=workload, 6f6f7af |
+| core_clk setup at SS | 0.941 ns, WNS 0 at sign-off | -59.8 ps (571 endpoints), and -57.4 ps at 23 SRAM inputs; met at TT (+98.0) and FF | signoff_1 (6f6f7af) |
+| rx_clk0-7, tx_clk, apb_clk setup at SS | met | rx_clk0 -256.6 ps (153 endpoints) and rx_clk1 -100.5 ps (96), in lane 0's and lane 1's aligner and FIFO; rx_clk2-7 +114 to +275 ps, tx_clk +153.9, apb_clk +628 | signoff_1 (6f6f7af) |
+| hold in `func` | met | -42.0 ps at FF (157 endpoints) and -11.5 ps at TT (15), SRAM write data of the rx_queue banks; met at SS | signoff_1 (6f6f7af) |
+| hold in `shift` | met | -220.9 ps at SS, -170.3 at FF (671 to 889 endpoints) on functional paths between domains; `apb_prdata` output hold -103.4 ps; `tx_rst_n` removal -8.0 ps at FF | signoff_1 (6f6f7af) |
+| receive throughput (workload run) | at least 230 Gb/s | 238.3 Gb/s | signoff_1 bench (6f6f7af) |
 | lane pins to Ack/Nak decision | at most 24 core cycles | at most 31.6 cycles to the Ack DLLP at the pins, against 40 (24 plus 16 for the transmit path); the decision itself is not visible at the ports | test=skew at +-5300 ppm, 959688b |
 | skew run: 5,300 ppm and 5 ns of lane skew | every TLP delivered | passes at +5,300 and -5,300 ppm; 100 us at -5,300 ppm without partner elastic buffer over- or underflow | test=skew, 959688b |
-| cells | about 50,000 (estimate) | 133,681 after synthesis; 141,958 logic cells, 2,085 tree buffers, 14 macros and 6,731 taps after the tree and repair | cts_5, 6f6f7af |
+| cells | about 50,000 (estimate); sign-off ceiling 150,000 after synthesis | 133,588 after synthesis; 145,819 placed cells in the final database (taps and fill not counted) | signoff_1 (6f6f7af) |
 | SRAMs | 14 | 2 x 256x128, 4 x 128x64, 8 x 64x64 | |
 | elastic FIFO depth | 8 to 16, at least 14 for 5 ns of skew | 16 | |
-| SLVT share | at most 35% | 23.3% of cells after placement and resizing; 23.7% on the `groute_3` database (`make check-slvt`); not yet checked on a routed database | place_3, groute_3 (6f6f7af) |
-| outline | 2:1 at 54% starting utilization | 301.86 x 150.93 um core at 54%; 63.3% after the tree and repair (`make check-density`, groute_3) | groute_3 |
-| lane slice density | at most 70% | 44.6 to 45.3% after the tree and repair (`make check-density`), from a starting density of 40% | groute_3 |
-| core_clk insertion delay | at most 350 ps | 348.6 ps mean, 388.8 ps largest at SS on placement parasitics (missed); 360.8 mean, 405.3 largest on global-route parasitics. The latest leaves drive an SRAM clock pin and about 30 `vc_arbiter` flops | cts_5, groute_4 |
-| skew per domain | at most 80 ps | core_clk 54.8 ps at SS and 43.3 at FF on placement parasitics, 66.9 and 55.1 on global-route parasitics; rx_clk 16 to 31, tx_clk 26.3, apb_clk 5.0 at SS on global-route parasitics; not measured on routed wires | cts_5, groute_4 |
-| Gray bus skew and delay at SS and FF | at most 150 ps and 500 ps | 138.7 and 220.0 ps at SS, 76.0 and 110.9 at FF, placement parasitics of an earlier tree (not on routed wires yet) | cts_2 |
-| static IR drop | at most 3% per rail | not measured: the design is not yet routed to the end | |
-| line and branch coverage | at least 90% each | 98.8% of lines, 98.0% of branches | signoff coverage, 4151f7b |
-| mutants caught | 26 of 30 and 14 of 20 | 27 of 30 and 18 of 20 | signoff mutants in a clean CI checkout, 4151f7b |
-| no control output unknown after reset | none | none of 22 control bits unknown over 398 samples (`make reset-x`, synthesized netlist) | 6f6f7af |
-| scan shift through every chain | every bit as expected | 33,078 bits on 32 chains as expected (`make scan-shift`, stitched database of an earlier placement); not yet run on a routed netlist | 959688b flow |
+| SLVT share | at most 35% | 24.1% of cells on the routed database (`make checks`) | signoff_1 (6f6f7af) |
+| outline | 2:1 at 54% starting utilization | 301.86 x 150.93 um core at 54%; 63.5% in the final database | signoff_1 |
+| lane slice density | at most 70% | 44.4 to 45.4% in the final database (`make checks`) | signoff_1 |
+| core_clk insertion delay | at most 350 ps | 355.5 ps mean, 411.4 ps largest at SS on routed parasitics (missed); 285.0 ps largest at FF | signoff_1 |
+| skew per domain | at most 80 ps | core_clk 83.2 ps at SS (missed) and 68.0 at FF; rx_clk 17 to 34, tx_clk 27.2, apb_clk 5.5 | signoff_1 |
+| Gray bus skew and delay at SS and FF | at most 150 ps and 500 ps | 144.2 and 333.6 ps at SS, 76.5 and 165.5 at FF, routed parasitics | signoff_1 |
+| static IR drop | at most 3% per rail | VDD 12.37%, VSS 8.49% at TT with 180 mW (96 mW of it the macros' Liberty clock energy), worst over the receive macros | signoff_1 |
+| line and branch coverage | at least 90% each | 98.8% of lines, 98.0% of branches | signoff_1 (6f6f7af) |
+| mutants caught | 26 of 30 and 14 of 20 | 27 of 30 and 18 of 20 | signoff_1 (6f6f7af) |
+| no control output unknown after reset | none | none of 22 control bits unknown over 398 samples on the final netlist (`make reset-x`) | signoff_1 (6f6f7af) |
+| scan shift through every chain | every bit as expected | 33,078 bits on 32 chains as expected on the final netlist (`make scan-shift`) | signoff_1 (6f6f7af) |
 
 ## Status
 
 The RTL is frozen at commit 6f6f7af: later changes to it go through the review table and, once the
 design is signed off, through ECO patches. The design is not signed off.
 
+The first full pass reached its verdict. `make signoff` ran from a clean checkout of fd6c3fe and
+reused every flow stage from the build folder, since the content of their inputs was unchanged. Its
+`signoff run` in both modes ended with `SIGNOFF FAIL`: 20 checks pass, rtl is open, and routing, drc,
+lvs, ir, slack, clocks and electrical fail ([runs/signoff_1.rst](runs/signoff_1.rst)). Every miss is
+listed in [signoff/pending](signoff/pending) with its figure. A rebuild into an empty build folder
+was not run.
+
 Closed:
 - Specification, interface, integration notes, verification plan and review table in doc/.
 - Murphi models of Ack/Nak replay and of the receive pipeline (`make model`), with their findings in
   [model/FINDINGS.rst](model/FINDINGS.rst), and a Python reference model with its tests.
 - RTL of every unit at full size with all 14 macros, and a self-checking top-level bench of 12 runs
-  with a link partner model. All runs pass, and the bench catches 27 of 30 mutants and 18 of 20
-  control mutants. Coverage and mutants run in CI.
-- Constraints for `func` and `shift`, and the flow from synthesis through placement (three global
-  placement passes, the last with the lanes held in their slices), scan stitching, the clock tree
-  with leaf balancing, timing repair, global routing and detailed routing, with a database after
-  every stage.
-  The early sign-off run on the repaired tree's database passes (lock, taps, exceptions, constrained,
-  sdc), and so do the sign-off groups lock, design, bench, coverage, mutants and size on the frozen
-  RTL (`signoff run --only` of those groups), both at commit 19616cf.
-- 32 scan chains stitched by location within each domain, with a buffer tree on `scan_en`; the scan
-  shift simulation passes on the stitched netlist.
-- The four-state reset simulation passes on the synthesized netlist, after it found `fab_rx_sop`,
-  `fab_rx_eop` and `fab_rx_vc` without a reset.
-- The project's own checks for Gray buses, clock insertion and skew, SLVT share and slice density,
-  each seen to fail on its bad inputs; GDS streaming and the hand-off views (`make views`) written
-  and tried on an unrouted database.
+  with a link partner model. All runs pass on the RTL and on the synthesized and final netlists
+  (gatesim 24 of 24), and the bench catches 27 of 30 mutants and 18 of 20 control mutants. Coverage
+  and mutants run in CI.
+- Constraints for `func` and `shift`, and the flow from synthesis to GDS: placement in three global
+  passes, scan stitching, the clock tree with leaf balancing, timing repair at SS and FF, global and
+  detailed routing, the final database, GDS, SPEF and the hand-off views (`make views`), with a
+  database after every stage.
+- The full sign-off run in both modes, with lock, design, bench, coverage, mutants, gatesim, size,
+  equiv, structure, crossings, placement, macros, grid, power, parasitics, corners, sdc, constrained,
+  exceptions and goals passing.
+- The project's own checks on the routed database: Gray buses, SLVT share and slice density pass;
+  core_clk insertion and skew miss (listed in signoff/pending). Each check is seen to fail on its bad
+  inputs.
 
-Open:
-- The first full pass to GDS and sign-off is not finished. Detailed routing of the `groute_4`
-  database ran three iterations at 12 threads (73, 91 and 63 minutes, about 45 GB with swap) and
-  wrote its database with 89,909 violations, mostly end-of-line keep-out and shorts on M2 to M4 in
-  lane 0's slice and along the receive macros' east side ([runs/route_2.rst](runs/route_2.rst)).
-  `DETAIL_ROUTE_END_ITER = 2` was meant as two iterations, but the router counts its last iteration
-  from 0. The final database, GDS, SPEF, IR drop, the views and the full `signoff run` in both modes
-  were not reached in the session, so there are no signoff/pending rows from a full run. The own
-  checks (`make checks`, `reset-x`, `scan-shift`) have not run on a routed netlist. The machine
-  (47 GB) needs about 48 GB of swap to route the design; the swap files were added by hand and are
-  not part of the flow.
-- Sign-off checks run ahead of routing on a stand-in (the global-route database under a scratch
-  configuration, the netlist being the routed one's less fill): size and equiv pass; structure and
-  crossings pass after the register map's constant bits and the crossing table were listed in
-  signoff/pcie_port.toml; gatesim failed all 24 items, because the bench scored outputs in the
-  first core edges of the power-on reset, which the reset scheme leaves undefined; with that fixed in
-  tb/ it passes 24 of 24; rtl fails (listed in signoff/pending) with 5 registers that differ and 7,865 unmatched. The registers
-  that differ are ones that synthesis recoded to one-hot from a register without reset
-  (`rx_queue` `stage_kind`, the aligner's `kind`) or merged with an identical copy; no functional
-  mismatch was found in bounded checks of the modules, but the full comparison is not proved.
-  The next pass gives those registers a reset or keeps their encoding, and resynthesizes.
-- core_clk misses its insertion target: 388.8 ps largest at SS on placement parasitics and 405.3 ps
-  on global-route parasitics, against 350. The latest leaves each drive an SRAM clock pin and about
-  30 flops. Skew is within 80 ps at both stages ([runs/cts_5.rst](runs/cts_5.rst),
-  [runs/groute_4.rst](runs/groute_4.rst)). The trunk is not written.
-- Setup and hold are not closed on global-route parasitics (core_clk -24.0 ps setup at SS and
-  -18.0 ps hold at FF, rx_clk0 -62.3 ps setup on 5 endpoints). The ECO round on the routed wires
-  (`make eco`, [flow/eco.tcl](flow/eco.tcl)) is written and has not run.
-- Global routing ends with 25 overflow, all in one gcell column of lane 0's slice. The north-east
-  corner, which held 459 of 480 congested tiles before, is clear since global placement spreads the
-  rest again once the lanes sit in their slices ([runs/place_3.rst](runs/place_3.rst)).
-- A scratch timing session of the `shift` constraints on an earlier repaired tree showed hold misses
-  at FF on D pins of cross-domain paths, which share the one test clock in that mode, and on outputs
-  launched early against the test clock's mean arrival. Only the full sign-off run can judge them;
-  no fix is in yet.
-- The stage summary's cell count (`report_cell_counts` in flow/clock_report.tcl) counts only hold
-  buffers named at the top level (1,776 of 4,402 in `cts_5`).
-- CI took 47 minutes on the last landing (aim 20). CI now runs the flow through placement beside the
-  bench targets; the time of that change is not measured yet.
+Open, in the order that closure takes them:
+- Detailed routing is not finished: 78,457 router markers and 20,185 shorts in the final database,
+  most in lane 0's slice and along the receive macros' east side, and with them the DRC and LVS
+  misses. Each lane's PIPE pins sat in 3 um at one end of its slice and its cells in a cluster at
+  close to 100% local density ([runs/groute_5.rst](runs/groute_5.rst)).
+- Static IR drop of 12.4% (VDD) and 8.5% (VSS) against 3%, worst over the receive macros.
+- Setup at SS in lane 0 and lane 1 (-256.6 and -100.5 ps) and core_clk (-59.8 ps); hold at FF on
+  SRAM write data (-42.0 ps). The ECO round on the routed wires (`make eco`) is written and has not
+  run.
+- Hold in `shift` between domains and at `apb_prdata` (-220.9 ps): the flow repairs hold in `func`
+  only.
+- `test_mode` has no buffer tree (3.4 ns of slew at the reset synchronizers).
+- core_clk insertion (411.4 ps largest at SS against 350) and skew (83.2 ps against 80). The latest
+  leaves carry an SRAM clock pin; the trunk is not written.
+- The rtl comparison (open in signoff/pending): registers without a reset that synthesis recoded to
+  one-hot and merged copies leave 7,865 registers unmatched.
+- CI took 37.7 minutes on the last landing (aim 20).
 - Known weaknesses and what the bench does not test yet are listed in
   [doc/verification.rst](doc/verification.rst).
 
@@ -129,14 +114,14 @@ model` only). `build/` holds every generated file and is never committed.
 | `make eco` | an ECO round on the routed database: repair on extracted parasitics, then the touched nets routed again (written, not yet run; not yet an input of `make final`) |
 | `make gds`, `make spef`, `make views` | the GDS, the SPEF of each corner, and the hand-off views (GDS, LEF, Liberty per corner, netlists, SPEF, SDC for both modes) in build/views |
 | `make checks`, `make reset-x`, `make scan-shift` | the project's own checks on the final database, the four-state reset simulation and the scan shift simulation; `checks-cases`, `netlist-cases` and `check-views-cases` run their bad inputs |
-| `make signoff` | everything from a clean checkout to GDS and the views, `signoff run` in full, then every own check and its bad inputs (hours, outside CI) |
+| `make signoff` | everything from a clean checkout to GDS and the views, `signoff run` in full with its figures written to runs/signoff.csv, then every own check and its bad inputs (hours, outside CI) |
 | `make model` | both Murphi models (not in CI) |
-| `make picture` | the placement picture above |
+| `make picture` | the layout picture above |
 
 CI (`.ci/run`) installs pytest from PyPI and runs the targets of `make ci`, the flow through global
 placement in the background beside the bench, mutants, unit benches and model tests. From a clean
-checkout the serial version took 26 minutes on this machine at commit 4151f7b and 47 minutes on the
-CI machine at the last landing.
+checkout the serial version took 26 minutes on this machine at commit 4151f7b; the parallel one took
+37.7 minutes (2,260 s) on the CI machine at commit fd6c3fe.
 
 Detailed routing needs about 45 GB of memory at 12 threads (runs/route_2.rst). On a machine of 47 GB
 add swap before `make route`.
