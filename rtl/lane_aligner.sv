@@ -127,9 +127,9 @@ module lane_aligner (
 
   // Block tracker state
   logic       boundary;
-  logic       odd_header;
   logic [4:0] shift;
   logic       emit;
+  (* fsm_encoding = "none" *)
   logic [1:0] kind;
   logic [2:0] index;
   logic [4:0] good_count;
@@ -191,7 +191,8 @@ module lane_aligner (
     end else if (emit) begin
       position_next = shift;
     end else begin
-      position_next = {4'b0000, odd_header};
+      // Bit 0 of shift is the odd bit of the header position, which adding 2 keeps
+      position_next = {4'b0000, shift[0]};
     end
   end
 
@@ -200,14 +201,12 @@ module lane_aligner (
   always_ff @(posedge step_clk) begin
     if (!rst_n) begin
       boundary <= 1'b0;
-      odd_header <= 1'b0;
       shift <= 5'd0;
       emit <= 1'b0;
       kind <= BLOCK_OTHER;
       index <= 3'd0;
     end else begin
       boundary <= boundary_next;
-      odd_header <= position_next[0];
       if (boundary_next && !late_header) begin
         shift <= position_next + 5'd2;
       end else begin
