@@ -964,6 +964,8 @@ module rx_queue (
   logic [REGIONS-1:0] read_select;
   pointer_t           read_first;
   pointer_t           read_next;
+  logic [6:0]         read_next_row1;
+  logic [6:0]         read_next_row0;
   logic [3:0]         beat_total;
   logic [3:0]         beats_issued;
   logic [4:0]         read_units;
@@ -1081,6 +1083,11 @@ module rx_queue (
     end
   end
 
+  // The pair bit moves only at a TLP start, so read_first holds it for both pointers
+  assign read_next = '{pair: read_first.pair,
+                       row1: read_next_row1,
+                       row0: read_next_row0};
+
   // Store read ports
   always_comb begin
     pair_ren = {2{issue_first || issue_beat}};
@@ -1096,14 +1103,12 @@ module rx_queue (
     if (issue_first) begin
       read_select <= start_select;
       read_first <= start_point;
-      read_next <= '{pair: start_point.pair,
-                     row1: start_next1,
-                     row0: start_next0};
+      read_next_row1 <= start_next1;
+      read_next_row0 <= start_next0;
       beats_issued <= 4'd1;
     end else if (issue_beat) begin
-      read_next <= '{pair: read_next.pair,
-                     row1: row_next(read_next.row1, read_base, read_last_row),
-                     row0: row_next(read_next.row0, read_base, read_last_row)};
+      read_next_row1 <= row_next(read_next_row1, read_base, read_last_row);
+      read_next_row0 <= row_next(read_next_row0, read_base, read_last_row);
       beats_issued <= beats_issued + 4'd1;
     end
     if (read_state == READ_HEADER) begin
@@ -1126,20 +1131,19 @@ module rx_queue (
 
   // Beat stage, the store outputs hold while no read is issued
   logic       stage_valid;
+  (* fsm_encoding = "none" *)
   beat_kind_t stage_kind;
   logic       stage_last;
   logic       stage_vc;
-  logic       stage_swap;
-  logic [1:0] stage_bank;
+  logic       stage_odd;
 
-  assign header_out = bank_rdata[stage_bank];
+  assign header_out = bank_rdata[{stage_vc, stage_odd}];
 
   always_ff @(posedge clk) begin
     if (issue_first) begin
       stage_kind <= BEAT_FIRST;
       stage_vc <= rd_vc;
-      stage_swap <= start_point.pair;
-      stage_bank <= {rd_vc, start_head[0]};
+      stage_odd <= start_head[0];
       stage_last <= 1'b0;
     end else if (issue_beat) begin
       stage_kind <= (read_state == READ_HEADER) ? BEAT_SPECULATIVE : BEAT_NORMAL;
@@ -1167,7 +1171,7 @@ module rx_queue (
     if (decode_data) begin
       beat_hdr[17:16] = 2'b00;
     end
-    beat_data = stage_swap ? {pair_rdata[0], pair_rdata[1]} : {pair_rdata[1], pair_rdata[0]};
+    beat_data = read_first.pair ? {pair_rdata[0], pair_rdata[1]} : {pair_rdata[1], pair_rdata[0]};
   end
 
   // Release of a delivered TLP's space and credits in the cycle after its last
