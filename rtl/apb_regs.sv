@@ -76,11 +76,16 @@ module apb_regs (
   logic        hold_write;
   logic [11:0] hold_addr;
   logic [27:0] hold_wdata;
-  logic [31:0] core_rdata;
+  logic [28:0] core_rdata;
+  logic [28:0] read_data;
   logic        core_error;
   logic        access;
 
   assign access = apb_psel && apb_penable && !apb_pready;
+
+  // Only the ID register sets bits above 27 (0x5 in bits 31:28), so bit 30 is a copy of bit 28 and
+  // neither read path stores bits 29 to 31
+  assign apb_prdata = {1'b0, read_data[28], 1'b0, read_data};
 
   sync_2ff #(.WIDTH(1)) u_ack_sync (
     .clk  (apb_clk),
@@ -94,7 +99,7 @@ module apb_regs (
       request <= 1'b0;
       busy <= 1'b0;
       wait_release <= 1'b0;
-      apb_prdata <= '0;
+      read_data <= '0;
       apb_pslverr <= 1'b0;
     end else begin
       apb_pslverr <= 1'b0;
@@ -107,17 +112,17 @@ module apb_regs (
           request <= 1'b0;
           busy <= 1'b0;
           wait_release <= 1'b1;
-          apb_prdata <= core_rdata;
+          read_data <= core_rdata;
           apb_pslverr <= core_error;
         end else if (core_reset_apb) begin
           request <= 1'b0;
           busy <= 1'b0;
           wait_release <= 1'b1;
-          apb_prdata <= '0;
+          read_data <= '0;
           apb_pslverr <= 1'b1;
         end
       end else if (access && core_reset_apb) begin
-        apb_prdata <= '0;
+        read_data <= '0;
         apb_pslverr <= 1'b1;
       end else if (access && !wait_release) begin
         request <= 1'b1;
@@ -149,6 +154,7 @@ module apb_regs (
 
   localparam int COUNTERS = 9;
 
+  (* fsm_encoding = "none" *)
   core_state_t               state;
   logic                      request_sync;
   logic [2:0]                sum_step;
@@ -257,7 +263,7 @@ module apb_regs (
           end
         end
         CORE_EXECUTE: begin
-          core_rdata <= hold_write ? 32'd0 : read_value;
+          core_rdata <= hold_write ? 29'd0 : read_value[28:0];
           core_error <= !known || (hold_write && credit_write && sum_over);
           if (hold_write && known) begin
             case (hold_addr)
