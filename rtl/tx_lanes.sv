@@ -76,7 +76,9 @@ module tx_lanes (
   localparam logic [22:0][22:0] ADVANCE_MASK = lfsr_advance_masks();
 
   logic        l0;
+  (* fsm_encoding = "none" *)
   logic [1:0]  phase;
+  (* fsm_encoding = "none" *)
   logic [1:0]  kind;
   logic [1:0]  word;
   logic        skp_control;
@@ -95,7 +97,7 @@ module tx_lanes (
   logic [5:0]       gb_count;
   logic [5:0]       gb_count_next;
   logic [7:0][31:0] gb_left;
-  logic [1:0][16:0] gb_select;
+  logic [15:0]      gb_select;
   logic             eds_zero;
 
   logic             flush;
@@ -308,15 +310,15 @@ module tx_lanes (
   assign sync_header = s1_os ? 2'b01 : 2'b10;
   assign in_length = s1_header ? 6'd2 : 6'd0;
 
-  // The fill is always even (0 to 32), so the shift is a one-hot select of 17 positions, kept in two
-  // copies for four lanes each
+  // The fill is always even, so the shift is a one-hot select of its positions. A fill of 32 sends
+  // gb_left alone (flush), so the select covers 0 to 30.
   always_comb begin
     for (int k = 0; k < 8; k++) begin
       logic [63:0] source;
       source = s1_header ? {30'd0, s1_lane[k], sync_header} : {32'd0, s1_lane[k]};
       packed_bits[k] = {32'd0, gb_left[k]};
-      for (int p = 0; p < 17; p++) begin
-        if (gb_select[k / 4][p]) begin
+      for (int p = 0; p < 16; p++) begin
+        if (gb_select[p]) begin
           packed_bits[k] = packed_bits[k] | (source << (2 * p));
         end
       end
@@ -345,14 +347,12 @@ module tx_lanes (
       gb_count <= '0;
       gb_left <= '0;
       flush <= 1'b0;
-      gb_select <= {2{17'd1}};
+      gb_select <= 16'd1;
     end else begin
       gb_count <= gb_count_next;
       flush <= gb_count_next == 6'd32;
-      for (int c = 0; c < 2; c++) begin
-        for (int p = 0; p < 17; p++) begin
-          gb_select[c][p] <= gb_count_next == 6'(2 * p);
-        end
+      for (int p = 0; p < 16; p++) begin
+        gb_select[p] <= gb_count_next == 6'(2 * p);
       end
       if (fifo_room && flush) begin
         gb_left <= '0;
