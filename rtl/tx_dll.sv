@@ -163,12 +163,11 @@ module tx_dll (
   logic         t_first;
   logic         t_crc;
   logic [2:0]   t_lead;
-  logic [3:0][7:0] t_shift;
-  logic [3:0][7:0] t_carry;
+  logic [7:0]   t_shift;
+  logic [7:0]   t_carry;
   logic [31:0]  t_crc_dw0;
   logic         t_last;
   logic         t_lcrc;
-  logic [2:0]   t_lcrc_pos;
   logic [2:0]   t_free_pair;
 
   logic         a_valid;
@@ -178,7 +177,6 @@ module tx_dll (
   logic [2:0]   a_lead;
   logic         a_last;
   logic         a_lcrc;
-  logic [2:0]   a_lcrc_pos;
   logic [2:0]   a_free_pair;
   logic [3:0][31:0] a_partial;
 
@@ -260,6 +258,7 @@ module tx_dll (
   logic [3:0]  crc_words;
   logic        walker_idle;
   logic [11:0] eds_slack;
+  logic [31:7] slack_room;
   logic [15:0] room_now;
   logic [15:0] room_after;
   logic        dllp_room_now;
@@ -386,30 +385,25 @@ module tx_dll (
       t_carry <= '0;
       t_last <= 1'b0;
       t_lcrc <= 1'b0;
-      t_lcrc_pos <= '0;
       t_free_pair <= '0;
     end else if (t_free) begin
       t_valid <= start_tlp || continue_tlp;
       t_first <= start_tlp;
-      for (int g = 0; g < 4; g++) begin
-        for (int s = 0; s < 8; s++) begin
-          t_shift[g][s] <= 3'(s) == 3'd0 - (frame_active ? frame_lc[2:0] : ti_lc[2:0]);
-          t_carry[g][s] <= 3'(s) == 3'd0 - frame_lc[2:0] && frame_active;
-        end
+      for (int s = 0; s < 8; s++) begin
+        t_shift[s] <= 3'(s) == 3'd0 - (frame_active ? frame_lc[2:0] : ti_lc[2:0]);
+        t_carry[s] <= 3'(s) == 3'd0 - frame_lc[2:0] && frame_active;
       end
       if (!frame_active) begin
         t_crc <= 1'b1;
         t_lead <= 3'd0 - ti_lc[2:0];
         t_last <= start_words == 4'd1;
         t_lcrc <= ti_lc[6:3] == 4'd0;
-        t_lcrc_pos <= ti_lc[2:0];
         t_free_pair <= start_free_pair;
       end else begin
         t_crc <= frame_word < crc_words;
         t_lead <= 3'd0 - frame_lc[2:0];
         t_last <= frame_word + 4'd1 == frame_words;
         t_lcrc <= frame_word == 4'(frame_lc[6:3]);
-        t_lcrc_pos <= frame_lc[2:0];
         t_free_pair <= frame_free_pair;
       end
     end
@@ -422,17 +416,17 @@ module tx_dll (
 
   assign prev_dw = crc_prev;
 
-  // The shift is an AND-OR of one-hot selects, one copy per DW pair, and the first word's DW0 comes
-  // from its own register with the STP fields the LCRC skips already cleared
+  // The shift is an AND-OR of one-hot selects, and the first word's DW0 comes from its own register
+  // with the STP fields the LCRC skips already cleared
   always_comb begin
     crc_source = {t_word[7:1], t_crc_dw0};
     for (int d = 0; d < 8; d++) begin
       crc_word[d] = '0;
       for (int s = 0; s < 8; s++) begin
         if (d >= s) begin
-          crc_word[d] = crc_word[d] | ({32{t_shift[d / 2][s]}} & crc_source[d-s]);
+          crc_word[d] = crc_word[d] | ({32{t_shift[s]}} & crc_source[d-s]);
         end else begin
-          crc_word[d] = crc_word[d] | ({32{t_carry[d / 2][s]}} & prev_dw[7-s+d]);
+          crc_word[d] = crc_word[d] | ({32{t_carry[s]}} & prev_dw[7-s+d]);
         end
       end
     end
@@ -446,7 +440,6 @@ module tx_dll (
       a_lead <= '0;
       a_last <= 1'b0;
       a_lcrc <= 1'b0;
-      a_lcrc_pos <= '0;
       a_free_pair <= '0;
     end else if (a_free) begin
       a_valid <= t_valid;
@@ -455,7 +448,6 @@ module tx_dll (
       a_lead <= t_lead;
       a_last <= t_last;
       a_lcrc <= t_lcrc;
-      a_lcrc_pos <= t_lcrc_pos;
       a_free_pair <= t_free_pair;
     end
   end
@@ -654,7 +646,8 @@ module tx_dll (
         b_first <= a_first;
         b_last <= a_last;
         b_lcrc <= a_lcrc;
-        b_lcrc_pos <= a_lcrc_pos;
+        // The LCRC's DW position is the negated lead
+        b_lcrc_pos <= 3'd0 - a_lead;
         b_free_pair <= a_free_pair;
         b_replay <= 1'b0;
       end
@@ -877,23 +870,22 @@ module tx_dll (
   // Words committed and not yet taken by tx_lanes; a TLP's words join the count one cycle after its start
   assign eds_slack = {1'b0, tl_eds_left} - {4'd0, pending} - {8'd0, commit_words};
 
+  // One flag per slack of 7 to 31 words, which the TLP, DLLP and replay decisions share
+  assign room_now = slack_room[22:7];
+  assign room_after = slack_room[31:16];
+  assign dllp_room_now = slack_room[8];
+  assign dllp_room_after = slack_room[14];
+  assign replay_room = slack_room[16];
+
   always_ff @(posedge clk) begin
     if (!link_rst_n) begin
       pending <= '0;
-      room_now <= '0;
-      room_after <= '0;
-      dllp_room_now <= 1'b0;
-      dllp_room_after <= 1'b0;
-      replay_room <= 1'b0;
+      slack_room <= '0;
       commit_words <= '0;
     end else begin
-      for (int w = 0; w < 16; w++) begin
-        room_now[w] <= !eds_slack[11] && eds_slack >= 12'(7 + w);
-        room_after[w] <= !eds_slack[11] && eds_slack >= 12'(16 + w);
+      for (int n = 7; n < 32; n++) begin
+        slack_room[n] <= !eds_slack[11] && eds_slack >= 12'(n);
       end
-      dllp_room_now <= !eds_slack[11] && eds_slack >= 12'd8;
-      dllp_room_after <= !eds_slack[11] && eds_slack >= 12'd14;
-      replay_room <= !eds_slack[11] && eds_slack >= 12'd16;
       commit_words <= start_tlp ? start_words : 4'd0;
       pending <= pending + {4'd0, commit_words} + 8'(land) + 8'(dllp_word) - 8'(out_valid && tl_ready);
     end
@@ -1010,6 +1002,9 @@ module tx_dll (
   assign timer_clear = ack_forward || !timer_run || timeout;
   assign trigger = nak || timeout;
 
+  // A REPLAY_NUM rollover is also the retraining request
+  assign replay_rollover = retrain_req;
+
   always_ff @(posedge clk) begin
     timer_limit <= cfg_replay_timer - 16'd1;
     timer_zero <= cfg_replay_timer == 16'd0;
@@ -1021,7 +1016,6 @@ module tx_dll (
       replay_timer <= '0;
       replay_num <= '0;
       replay_timeout <= 1'b0;
-      replay_rollover <= 1'b0;
       retrain_req <= 1'b0;
       l0_seen <= 1'b0;
       l0_replay <= 1'b0;
@@ -1029,7 +1023,6 @@ module tx_dll (
     end else begin
       timer_due <= timer_zero || (!timer_clear && replay_timer >= timer_limit);
       replay_timeout <= timeout;
-      replay_rollover <= trigger && replay_num == 2'd3;
       retrain_req <= trigger && replay_num == 2'd3;
 
       l0_seen <= ltssm_l0;
