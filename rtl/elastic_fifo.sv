@@ -37,8 +37,9 @@ module elastic_fifo #(
     return value ^ (value >> 1);
   endfunction
 
-  // Write side
-  logic [AW:0]            write_bin;
+  // Write side. The top bits of a Gray and a binary count are equal, so the binary registers hold
+  // only the row and take the top bit from the Gray register (the same on the read side).
+  logic [AW-1:0]          write_bin;
   logic [AW:0]            write_gray;
   logic [AW:0]            write_bin_next;
   logic [AW:0]            write_gray_next;
@@ -58,7 +59,7 @@ module elastic_fifo #(
 
   assign full = write_gray == {~read_gray_synced[AW:AW-1], read_gray_synced[AW-2:0]};
   assign write_enable = write & ~full & write_rst_n_early;
-  assign write_bin_next = write_bin + 1'b1;
+  assign write_bin_next = {write_gray[AW], write_bin} + 1'b1;
   assign write_gray_next = to_gray(write_bin_next);
 
   always_ff @(posedge write_clk) begin
@@ -66,7 +67,7 @@ module elastic_fifo #(
       write_bin <= '0;
       write_gray <= '0;
     end else if (write_enable) begin
-      write_bin <= write_bin_next;
+      write_bin <= write_bin_next[AW-1:0];
       write_gray <= write_gray_next;
     end
   end
@@ -94,7 +95,7 @@ module elastic_fifo #(
 
     clock_gate gate (
       .clk(write_clk),
-      .enable(write_enable && write_bin[AW-1:0] == r),
+      .enable(write_enable && write_bin == r),
       .test_enable(scan_en),
       .gclk(gated_clk)
     );
@@ -109,7 +110,7 @@ module elastic_fifo #(
   end
 
   // Read side
-  logic [AW:0]      read_bin;
+  logic [AW-1:0]    read_bin;
   logic [AW:0]      read_bin_next;
   logic [DEPTH-1:0] read_row;
   logic [AW:0]      write_gray_synced;
@@ -128,7 +129,7 @@ module elastic_fifo #(
 
   assign empty = read_gray == write_gray_synced;
   assign take = ~empty & (~head_valid | read);
-  assign read_bin_next = read_bin + 1'b1;
+  assign read_bin_next = {read_gray[AW], read_bin} + 1'b1;
 
   // Pointers and head entry move only on a take
   clock_gate take_gate (
@@ -144,7 +145,7 @@ module elastic_fifo #(
       read_gray <= '0;
       read_row <= DEPTH'(1);
     end else begin
-      read_bin <= read_bin_next;
+      read_bin <= read_bin_next[AW-1:0];
       read_gray <= to_gray(read_bin_next);
       read_row <= {read_row[DEPTH-2:0], read_row[DEPTH-1]};
     end

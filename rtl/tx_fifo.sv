@@ -27,7 +27,7 @@ module tx_fifo #(
   logic tx_early_n;
   logic tx_late_n;
 
-  logic [3:0] wr_bin;
+  logic [2:0] wr_bin;
   logic [3:0] wr_gray;
   logic [3:0] wr_bin_next;
   logic [3:0] wr_gray_next;
@@ -36,13 +36,13 @@ module tx_fifo #(
   logic [3:0] level;
   logic       write;
 
-  logic [3:0] rd_bin;
+  logic [2:0] rd_bin;
   logic [3:0] rd_gray;
   logic [3:0] rd_bin_next;
   logic [3:0] rd_gray_next;
   logic [3:0] wr_gray_tx;
   logic       empty;
-  logic [1:0][7:0] rd_select;
+  logic [7:0] rd_select;
 
   logic [7:0]        row_clk;
   logic [7:0][255:0] row;
@@ -66,9 +66,10 @@ module tx_fifo #(
     .rst_n_late (tx_late_n)
   );
 
-  // Write pointer
+  // Write pointer. The top bits of a Gray and a binary count are equal, so the binary registers
+  // hold only the row and take the top bit from the Gray register (the same on the read side).
   assign write = wr_en & core_early_n;
-  assign wr_bin_next = wr_bin + 4'd1;
+  assign wr_bin_next = {wr_gray[3], wr_bin} + 4'd1;
   assign wr_gray_next = wr_bin_next ^ (wr_bin_next >> 1);
 
   always_ff @(posedge core_clk) begin
@@ -76,7 +77,7 @@ module tx_fifo #(
       wr_bin <= '0;
       wr_gray <= '0;
     end else if (write) begin
-      wr_bin <= wr_bin_next;
+      wr_bin <= wr_bin_next[2:0];
       wr_gray <= wr_gray_next;
       assert (((wr_gray ^ wr_gray_next) & ((wr_gray ^ wr_gray_next) - 4'd1)) == 4'd0);
     end
@@ -95,7 +96,7 @@ module tx_fifo #(
   assign rd_bin_core[1] = ^rd_gray_core[3:1];
   assign rd_bin_core[0] = ^rd_gray_core[3:0];
 
-  assign level = wr_bin - rd_bin_core;
+  assign level = {wr_gray[3], wr_bin} - rd_bin_core;
 
   always_ff @(posedge core_clk) begin
     if (!core_early_n || !core_late_n) begin
@@ -109,7 +110,7 @@ module tx_fifo #(
   for (genvar r = 0; r < 8; r++) begin : g_row
     clock_gate u_gate (
       .clk        (core_clk),
-      .enable     ((write && wr_bin[2:0] == 3'(r)) || !core_late_n),
+      .enable     ((write && wr_bin == 3'(r)) || !core_late_n),
       .test_enable(scan_en),
       .gclk       (row_clk[r])
     );
@@ -132,19 +133,19 @@ module tx_fifo #(
   );
 
   assign empty = rd_gray == wr_gray_tx;
-  assign rd_bin_next = rd_bin + 4'd1;
+  assign rd_bin_next = {rd_gray[3], rd_bin} + 4'd1;
   assign rd_gray_next = rd_bin_next ^ (rd_bin_next >> 1);
 
-  // The read row is also kept one-hot, in one copy for each half of the word
+  // The read row is also kept one-hot
   always_ff @(posedge tx_clk) begin
     if (!tx_late_n) begin
       rd_bin <= '0;
       rd_gray <= '0;
-      rd_select <= {2{8'd1}};
+      rd_select <= 8'd1;
     end else if (!empty && tx_early_n) begin
-      rd_bin <= rd_bin_next;
+      rd_bin <= rd_bin_next[2:0];
       rd_gray <= rd_gray_next;
-      rd_select <= {2{8'd1 << rd_bin_next[2:0]}};
+      rd_select <= 8'd1 << rd_bin_next[2:0];
       assert (((rd_gray ^ rd_gray_next) & ((rd_gray ^ rd_gray_next) - 4'd1)) == 4'd0);
     end
   end
@@ -155,10 +156,8 @@ module tx_fifo #(
   always_comb begin
     read_word = '0;
     for (int r = 0; r < 8; r++) begin
-      for (int h = 0; h < 2; h++) begin
-        if (rd_select[h][r]) begin
-          read_word[128*h +: 128] = read_word[128*h +: 128] | row[r][128*h +: 128];
-        end
+      if (rd_select[r]) begin
+        read_word = read_word | row[r];
       end
     end
   end

@@ -44,9 +44,8 @@ reason = "no register of the map has a writable field above bit 27, so writes th
 # Crossings (specification, Clocking and crossings). All functional clocks are asynchronous to one another.
 [[crossing]]
 scheme = "synchroniser"
-from = ["g_lane[*].u_lane_rx.fifo.write_gray", "g_lane[*].u_lane_rx.fifo.write_bin", "g_lane[*].u_lane_rx.fifo.read_gray",
-        "u_tx_fifo.wr_gray", "u_tx_fifo.wr_bin[3]", "u_tx_fifo.rd_gray", "u_tx_fifo.rd_bin[3]"]
-reason = "FIFO pointers in Gray code into two-flop synchronizers; synthesis merged each pointer's top Gray bit with the equal binary bit, so the binary name carries it"
+from = ["g_lane[*].u_lane_rx.fifo.write_gray", "g_lane[*].u_lane_rx.fifo.read_gray", "u_tx_fifo.wr_gray", "u_tx_fifo.rd_gray"]
+reason = "FIFO pointers in Gray code into two-flop synchronizers"
 
 [[crossing]]
 scheme = "synchroniser"
