@@ -196,7 +196,6 @@ module rx_dll (
       pend_check <= 1'b0;
       pend_live <= 1'b0;
       resync <= 1'b0;
-      resync_seq <= '0;
     end else if (dl_reset) begin
       next_rcv <= '0;
       next_plus_1 <= 12'd1;
@@ -207,7 +206,6 @@ module rx_dll (
       pend_check <= 1'b0;
       pend_live <= 1'b0;
       resync <= link_fall;
-      resync_seq <= '0;
       if (link_fall) begin
         epoch <= epoch + 2'd1;
       end
@@ -231,7 +229,6 @@ module rx_dll (
         pend_live <= |defer_live;
       end
       resync <= (|fail) | pend_fail;
-      resync_seq <= next_new;
       if ((|fail) | pend_fail) begin
         epoch <= epoch + 2'd1;
       end
@@ -239,6 +236,9 @@ module rx_dll (
   end
 
   assign resync_epoch = epoch;
+
+  // The framer restarts from NEXT_RCV_SEQ, which the register already holds
+  assign resync_seq = next_rcv;
 
   // Ack timer, minimum cycles between Acks
   logic [7:0] ack_timer;

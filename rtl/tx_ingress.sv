@@ -312,7 +312,7 @@ module tx_ingress (
   localparam int BEAT_ROWS = DEPTH - 1;
   localparam int HEADER_ROWS = HEADERS - 1;
   localparam int BEAT = 256 + 2;
-  localparam int HEADER = 128 + 1 + 7 + 4 + 20;
+  localparam int HEADER = 128 + 7 + 4 + 20;
 
   logic [BEAT_ROWS-1:0][BEAT-1:0]     beat_row;
   logic [HEADER_ROWS-1:0][HEADER-1:0] header_row;
@@ -361,7 +361,9 @@ module tx_ingress (
   assign eop_count_kept = eop_count + 4'(push && in_eop);
   assign ti_whole = eop_count != 4'd0;
   assign {ti_data, ti_sop, ti_eop} = head_beat;
-  assign {ti_hdr, ti_hdr4, ti_lc, ti_words, ti_stp} = head_header;
+  assign {ti_hdr, ti_lc, ti_words, ti_stp} = head_header;
+  // Fmt bit 0 of the stored header marks a four-DW header
+  assign ti_hdr4 = ti_hdr[5];
 
   always_ff @(posedge clk) begin
     if (!rst_n || dl_inactive) begin
@@ -397,7 +399,7 @@ module tx_ingress (
     end
   end
 
-  assign header_entry = {in_hdr, fmt[0], lc, 4'(lc[6:3]) + 4'd1,
+  assign header_entry = {in_hdr, lc, 4'(lc[6:3]) + 4'd1,
                          fcrc, (^stp_length) ^ (^fcrc), stp_length[10:4], stp_length[3:0], 4'hF};
 
   // Rows carry no reset, because the counts qualify them; the gates open in reset
