@@ -175,6 +175,7 @@ module tx_dll (
   logic         a_first;
   logic         a_crc;
   logic [2:0]   a_lead;
+  logic [31:0]  a_start;
   logic         a_last;
   logic         a_lcrc;
   logic [2:0]   a_free_pair;
@@ -438,6 +439,7 @@ module tx_dll (
       a_first <= 1'b0;
       a_crc <= 1'b0;
       a_lead <= '0;
+      a_start <= START_STATE[0];
       a_last <= 1'b0;
       a_lcrc <= 1'b0;
       a_free_pair <= '0;
@@ -446,6 +448,8 @@ module tx_dll (
       a_first <= t_first;
       a_crc <= t_valid && t_crc;
       a_lead <= t_lead;
+      // The LCRC start state is looked up here, so the state loop in B starts from a flop
+      a_start <= START_STATE[t_lead];
       a_last <= t_last;
       a_lcrc <= t_lcrc;
       a_free_pair <= t_free_pair;
@@ -492,7 +496,7 @@ module tx_dll (
     if (!link_rst_n) begin
       crc_state <= '0;
     end else if (a_valid && a_crc && b_free) begin
-      crc_state <= (a_first ? START_STATE[a_lead] : crc_advanced)
+      crc_state <= (a_first ? a_start : crc_advanced)
                    ^ a_partial[0] ^ a_partial[1] ^ a_partial[2] ^ a_partial[3];
     end
   end
