@@ -723,7 +723,10 @@ module tx_dll (
       case (slot_pop)
         2'd1: begin
           slot_valid <= {1'b0, slot_valid[1]};
-          slot_payload[0] <= slot_payload[1];
+          // Payloads have no reset, so an empty slot 1 does not move down
+          if (slot_valid[1]) begin
+            slot_payload[0] <= slot_payload[1];
+          end
         end
         2'd2: begin
           slot_valid <= '0;
