@@ -196,9 +196,10 @@ Known weaknesses
   at the start of that next word is not detected.
 * The ECRC digest of a TLP with TD set is dropped, not checked, and TD is cleared at ``fab_rx``.
 * Four mutants survive: a constant term in rx_framer's end search (a TLP cannot start at DW4 and end
-  in the same word), the tx FIFO's write level (the core side never reads it below the true level,
-  so nothing is overwritten), rx_dll's acceptance of InitFC values in DL_Init1 when an UpdateFC of the
-  same index sits earlier in the word, and rx_queue's early pair bit.
+  in the same word), one entry's write decode in the order queue of VC 1 (it matters only with 17 or
+  more TLPs queued in that VC, which the bench does not reach), rx_dll's acceptance of InitFC values
+  in DL_Init1 when an UpdateFC of the same index sits earlier in the word, and rx_queue's early pair
+  bit.
 * All 12 runs together take about 25 s of run time under sign-off on a loaded machine, close to the
   40 s budget.
 * The fabric sink scores beats, and the bench counts ``ltssm_retrain`` pulses, only from the first
@@ -206,11 +207,14 @@ Known weaknesses
   have no reset of their own, so that the early and late outputs change on a clock edge), and gate
   runs from random and all-ones starts showed a beat and one or two retrain pulses in the first two
   core edges. Outputs in that window are not checked at all.
-* Sign-off's ``rtl`` comparison of the netlist with the RTL is not proved. Synthesis recodes
-  registers without a reset to one-hot (``stage_kind`` in ``rx_queue``, ``kind`` in the aligner) and
-  merges identical registers (the FIFOs' read selects, ``t_shift`` in ``tx_dll``), and the comparison
-  then loses its register pairs. Bounded checks of ``vc_arbiter`` (17 cycles) and the aligner (19
-  cycles) found no difference; nothing longer was run.
+* Sign-off's ``rtl`` comparison pairs registers by name, so the RTL is written to keep them through
+  synthesis. State registers carry ``(* fsm_encoding = "none" *)``, because the Yosys fsm pass in
+  ORFS recodes them to one-hot whatever ``SYNTH_ARGS`` say. No two registers hold the same value,
+  because synthesis merges them, and a constant table is read before its register, not after it
+  (``a_start`` in ``tx_dll``). On the synthesized netlist of ce8d130 the comparison passes: every
+  register has its partner, and 109 of 83,982 compare points, mostly the LCRC's XOR trees in
+  ``tx_dll``, rest on its random runs (runs/synth_2.rst). It has not run on a routed netlist of this
+  RTL.
 * In the ``shift`` constraints all eleven clock ports carry the one test clock, so paths between
   functional domains are timed as paths within it. A scratch timing session on the repaired tree's
   database (placement parasitics, FF) found hold misses on the D pins of such paths, for example

@@ -185,3 +185,14 @@ so every timing figure here is an estimate. Records of the runs are beside this 
      - 89,909 after the third iteration (89,774 after the second)
      - as cts_5, with fill
      - as cts_5
+   * - :doc:`synth_2`
+     - ce8d130
+     - synthesis, floorplan; sign-off's rtl comparison
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - 134,402 after synthesis (133,602 at 6f6f7af)
+     - 24,543 cells after synthesis (24,438 at 6f6f7af)

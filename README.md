@@ -29,7 +29,7 @@ netlist, one set of parasitics, no block models.
 | receive throughput (workload run) | at least 230 Gb/s | 238.3 Gb/s | test=workload, 6f6f7af |
 | lane pins to Ack/Nak decision | at most 24 core cycles | at most 31.6 cycles to the Ack DLLP at the pins, against 40 (24 plus 16 for the transmit path); the decision itself is not visible at the ports | test=skew at +-5300 ppm, 959688b |
 | skew run: 5,300 ppm and 5 ns of lane skew | every TLP delivered | passes at +5,300 and -5,300 ppm; 100 us at -5,300 ppm without partner elastic buffer over- or underflow | test=skew, 959688b |
-| cells | about 50,000 (estimate) | 133,681 after synthesis; 141,958 logic cells, 2,085 tree buffers, 14 macros and 6,731 taps after the tree and repair | cts_5, 6f6f7af |
+| cells | about 50,000 (estimate) | 134,402 after synthesis (synth_2, ce8d130); 141,958 logic cells, 2,085 tree buffers, 14 macros and 6,731 taps after the tree and repair | synth_2 (ce8d130), cts_5 (6f6f7af) |
 | SRAMs | 14 | 2 x 256x128, 4 x 128x64, 8 x 64x64 | |
 | elastic FIFO depth | 8 to 16, at least 14 for 5 ns of skew | 16 | |
 | SLVT share | at most 35% | 23.3% of cells after placement and resizing; 23.7% on the `groute_3` database (`make check-slvt`); not yet checked on a routed database | place_3, groute_3 (6f6f7af) |
@@ -87,11 +87,11 @@ Open:
   crossings pass after the register map's constant bits and the crossing table were listed in
   signoff/pcie_port.toml; gatesim failed all 24 items, because the bench scored outputs in the
   first core edges of the power-on reset, which the reset scheme leaves undefined; with that fixed in
-  tb/ it passes 24 of 24; rtl fails (listed in signoff/pending) with 5 registers that differ and 7,865 unmatched. The registers
-  that differ are ones that synthesis recoded to one-hot from a register without reset
-  (`rx_queue` `stage_kind`, the aligner's `kind`) or merged with an identical copy; no functional
-  mismatch was found in bounded checks of the modules, but the full comparison is not proved.
-  The next pass gives those registers a reset or keeps their encoding, and resynthesizes.
+  tb/ it passes 24 of 24. rtl failed there with 5 registers that differ and 7,865 unmatched, because
+  synthesis had recoded state registers to one-hot and merged registers that held the same value.
+  The RTL now keeps every register through synthesis, and rtl passes on the synthesized netlist of
+  ce8d130, with 109 of 83,982 compare points resting on its random runs
+  ([runs/synth_2.rst](runs/synth_2.rst)). The routed database predates that RTL.
 - core_clk misses its insertion target: 388.8 ps largest at SS on placement parasitics and 405.3 ps
   on global-route parasitics, against 350. The latest leaves each drive an SRAM clock pin and about
   30 flops. Skew is within 80 ps at both stages ([runs/cts_5.rst](runs/cts_5.rst),
