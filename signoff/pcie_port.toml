@@ -77,7 +77,7 @@ reason = "APB address and write data, held while the request is high and taken b
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb_regs.core_rdata", "u_apb_regs.core_error"]
-to = ["u_apb_regs.apb_prdata", "u_apb_regs.apb_pslverr"]
+to = ["u_apb_regs.read_data", "u_apb_regs.apb_pslverr"]
 reason = "core read data and error, held while the acknowledge is high and taken on the APB side on the synchronized acknowledge"
 
 [[crossing]]
