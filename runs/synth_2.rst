@@ -87,14 +87,18 @@ rx_framer).
      - fail
      - passes but for the pending row, which it asks to remove
 
-The cell count moves by several hundred cells from run to run. Three syntheses in this pass gave
-133,583, 133,969 and 134,402 cells for RTL that differed only in the last two tx_dll changes, and
-tx_lanes alone came out at 10,852 and 11,393 cells in the last two. Most of the rise from 133,602
-is that spread, not the RTL changes.
+Mapping moves by several hundred cells when unrelated RTL changes, though the same RTL gives the
+same netlist. Three syntheses in this pass gave 133,583, 133,969 and 134,402 cells for RTL that
+differed only in the last two tx_dll changes, and tx_lanes alone came out at 10,852 and 11,393 cells
+in the last two. Most of the rise from 133,602 is that spread, not the RTL changes.
 
 The bench passes with the workload at 238.3 Gb/s, as before. Coverage is 98.8% of lines and 98.0%
 of branches, and the benches catch 28 of 30 mutants and 18 of 20 in control logic.
 
+On the same database, size passes, and crossings passes every item but the shift-mode reset one,
+which fails the same way on the floorplan database of 6f6f7af. structure fails there only on the
+scan ports, which are stitched after placement.
+
 Not run. The comparison ran on the synthesized netlist in the floorplan database, not on a routed
-one. The flow was not run past the floorplan, so timing, gatesim, equiv, structure and crossings
-have not seen this netlist.
+one. The flow was not run past the floorplan, so timing, gatesim and equiv have not seen this
+netlist.
