@@ -209,9 +209,9 @@ Known weaknesses
   core edges. Outputs in that window are not checked at all.
 * Sign-off's ``rtl`` comparison pairs registers by name, so the RTL is written to keep them through
   synthesis. State registers carry ``(* fsm_encoding = "none" *)``, because the Yosys fsm pass in
-  ORFS recodes them to one-hot whatever ``SYNTH_ARGS`` say. No two registers hold the same value,
-  because synthesis merges them, and a constant table is read before its register, not after it
-  (``a_start`` in ``tx_dll``). On the synthesized netlist of ce8d130 the comparison passes: every
+  ORFS recodes them to one-hot whatever ``SYNTH_ARGS`` say. A value is kept in one register rather
+  than in copies, because synthesis merges copies, and a constant table is read before its
+  register, not after it (``a_start`` in ``tx_dll``). On the synthesized netlist of ce8d130 the comparison passes: every
   register has its partner, and 109 of 83,982 compare points, mostly the LCRC's XOR trees in
   ``tx_dll``, rest on its random runs (runs/synth_2.rst). It has not run on a routed netlist of this
   RTL.
