@@ -85,7 +85,7 @@ rx_framer).
      - 109 of 83,982, no difference in 64 runs of 20,000 cycles
    * - rtl check
      - fail
-     - passes but for the pending row, which it asks to remove
+     - pass, 7 of 7 items (1,679 s, with the pending row removed)
 
 Mapping moves by several hundred cells when unrelated RTL changes, though the same RTL gives the
 same netlist. Three syntheses in this pass gave 133,583, 133,969 and 134,402 cells for RTL that
