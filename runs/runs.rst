@@ -196,3 +196,14 @@ so every timing figure here is an estimate. Records of the runs are beside this 
      - 78,457 router markers, 20,185 shorts; 4,287 DRC markers in 100 of 496 windows
      - 145,819 placed cells
      - 22,951 cells, 5,805 macros
+   * - :doc:`synth_2`
+     - ce8d130
+     - synthesis, floorplan; sign-off's rtl comparison
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - 134,402 after synthesis (133,602 at 6f6f7af)
+     - 24,543 cells after synthesis (24,438 at 6f6f7af)
