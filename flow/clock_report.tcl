@@ -48,10 +48,24 @@ proc report_clock_checks {channel} {
 proc report_cell_counts {channel block} {
   set counts {}
   foreach inst [$block getInsts] {
-    set name [[$inst getMaster] getName]
-    set kind [expr {[string match TAPCELL* $name] ? "taps" : [[$inst getMaster] isBlock] ? "macros"
-                    : [string match clkbuf* [$inst getName]] || [string match clkload* [$inst getName]] ? "clock tree"
-                    : [string match hold* [$inst getName]] ? "hold buffers" : "logic"}]
+    set master [$inst getMaster]
+    # Repair and tree cells can sit inside a module, so the kind follows the last part of the name
+    set name [lindex [split [$inst getName] /] end]
+    if {[string match TAPCELL* [$master getName]]} {
+      set kind taps
+    } elseif {[string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} {
+      set kind fill
+    } elseif {[$master isBlock]} {
+      set kind macros
+    } elseif {[string match clkbuf* $name] || [string match clkload* $name]} {
+      set kind "clock tree"
+    } elseif {[string match clkbalance* $name]} {
+      set kind "balancing"
+    } elseif {[string match hold* $name]} {
+      set kind "hold buffers"
+    } else {
+      set kind logic
+    }
     dict incr counts $kind
   }
   dict for {kind count} $counts { puts $channel [format "%-13s %8d" $kind $count] }

@@ -128,6 +128,63 @@ foreach entry $saved {
     $inst setPlacementStatus PLACED
   }
 }
+# Lane cells spread evenly over their slices. The mapping above keeps each lane's placed outline, so a
+# round cluster shrank into the middle of its slice at close to 100% local density (5 um bins), and the
+# detailed router left most of its violations there (runs/route_2.rst). Each slice is cut into columns
+# of equal cell area in x order, and each column's cells are spaced by area in y order.
+set column_width [expr {2 * $dbu}]
+foreach region [$block getRegions] {
+  set box [lindex [$region getBoundaries] 0]
+  set x0 [$box xMin]
+  set y0 [$box yMin]
+  set x1 [$box xMax]
+  set y1 [$box yMax]
+  set cells {}
+  set total 0.0
+  foreach group [$region getGroups] {
+    foreach inst [$group getInsts] {
+      lassign [$inst getLocation] x y
+      set area [expr {double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight]}]
+      lappend cells [list $inst $x $y $area]
+      set total [expr {$total + $area}]
+    }
+  }
+  set column_count [expr {max(1, ($x1 - $x0) / $column_width)}]
+  set column_area [expr {$total / $column_count}]
+  set column_pitch [expr {double($x1 - $x0) / $column_count}]
+
+  set column 0
+  set filled 0.0
+  set members {}
+  foreach cell [concat [lsort -integer -index 1 $cells] [list {}]] {
+    if {$cell ne {}} {
+      lappend members $cell
+      set filled [expr {$filled + [lindex $cell 3]}]
+      if {$filled < ($column + 1) * $column_area || $column == $column_count - 1} continue
+    }
+    if {$members eq {}} continue
+
+    # one column: x order kept across its width, y spaced by area
+    set low_x [lindex [lsort -integer -index 1 $members] 0 1]
+    set high_x [lindex [lsort -integer -index 1 $members] end 1]
+    set left [expr {$x0 + $column * $column_pitch}]
+    set stacked 0.0
+    set height [expr {$y1 - $y0}]
+    set column_total 0.0
+    foreach member $members { set column_total [expr {$column_total + [lindex $member 3]}] }
+    foreach member [lsort -integer -index 2 $members] {
+      lassign $member inst x y area
+      set master [$inst getMaster]
+      set new_x [expr {$left + ($x - $low_x) * ($column_pitch - [$master getWidth]) / max($high_x - $low_x, 1)}]
+      set new_y [expr {$y0 + ($stacked + $area / 2) / $column_total * ($height - [$master getHeight])}]
+      $inst setLocation [expr {round($new_x)}] [expr {round($new_y)}]
+      set stacked [expr {$stacked + $area}]
+    }
+    incr column
+    set members {}
+  }
+}
+
 detailed_placement -max_displacement {60 60}
 check_placement
 
