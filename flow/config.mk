@@ -76,9 +76,9 @@ export CLOCK_BALANCE_CELL      = BUFx4_ASAP7_75t_SL
 # north-east corner and the lane band; 0.10 left 12,258 (runs/groute_2.rst).
 export ROUTING_LAYER_ADJUSTMENT = 0.10
 
-# Detailed routing: the last iteration, counted from 0 (the tool's default is 64). At 2 the router
-# ran a third iteration after two full ones of 73 and 91 minutes at 12 threads (runs/route_2.rst).
-export DETAIL_ROUTE_END_ITER = 2
+# Detailed routing: iterations in one pass (the tool's default is 64). Three took 73, 91 and 63 minutes
+# at 12 threads with fill placed ahead of the router (runs/route_2.rst).
+export DETAIL_ROUTE_ITERATIONS = 3
 
 # ECO round on the routed database (flow/eco.tcl): hold margin on extracted parasitics
 export ECO_HOLD_MARGIN_PS = 5

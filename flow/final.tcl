@@ -5,6 +5,15 @@ source $::env(REPO_DIR)/flow/clock_report.tcl
 set ::clock_tree_built 1
 read_sdc $::env(REPO_DIR)/constraints/func.sdc
 
+# Fill after routing, without decap, since the DECAP cells' M1 shapes could meet routed pin access.
+# Each threshold voltage has its own fill, because the placer fills a gap with cells of its
+# neighbours' implant (DPL-0050 with the R cells alone). Ahead of routing, 147,739 fill and decap
+# cells doubled the router's instances (runs/route_2.rst).
+set fill_cells {}
+foreach vt {R L SL} {
+  lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+filler_placement $fill_cells
 global_connect
 check_placement
 write_db $::env(OUTPUT)

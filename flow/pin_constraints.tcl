@@ -21,19 +21,6 @@ set middle_window 4.0
 set_io_pin_constraint -region bottom:[expr {$middle_x - $middle_window}]-[expr {$middle_x + $middle_window}] \
   -pin_names [concat tx_clk rx_rst_n tx_rst_n [port_names ltssm_*]]
 
-# One slice of the south edge per lane, west to east
-for {set lane 0} {$lane < 8} {incr lane} {
-  set west [expr {$core_x0 + $lane * $slice_width}]
-  set east [expr {$west + $slice_width}]
-  if {$lane == 3} { set east [expr {$middle_x - $middle_window - 0.5}] }
-  if {$lane == 4} { set west [expr {$middle_x + $middle_window + 0.5}] }
-  set names [list "pipe_rx_valid\[$lane\]"]
-  for {set bit [expr {32 * $lane}]} {$bit < 32 * $lane + 32} {incr bit} {
-    lappend names "pipe_rx_data\[$bit\]" "pipe_tx_data\[$bit\]"
-  }
-  set_io_pin_constraint -region bottom:$west-$east -pin_names $names
-}
-
 # Fabric: received TLPs on the west half of the north edge, transmitted TLPs on the east half
 set_io_pin_constraint -region top:$core_x0-$middle_x -pin_names [port_names fab_rx_*]
 set_io_pin_constraint -region top:$middle_x-$core_x1 -pin_names [port_names fab_tx_*]
