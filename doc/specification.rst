@@ -745,8 +745,12 @@ larger for the reasons given under the units above. After placement and repair t
        its rx_clk tree stays local. The band height is set so that the fullest slice starts at 40%
        density. At 50% (29.7 um) the slices reached 57 to 59% after the tree and repair, below the
        checked limit of 70%, but global routing overflowed in every slice (runs/groute_2.rst).
-       Each ``rx_clk`` pin sits at the middle of its slice. ``tx_clk``, ``rx_rst_n``, ``tx_rst_n``
-       and the ``ltssm_*`` pins sit at the middle of the south edge, between lanes 3 and 4.
+       Each ``rx_clk`` pin sits at the middle of its slice, and the lane's 65 PIPE pins are spread
+       evenly over the slice in bit order, receive and transmit bits alternating. After global
+       placement each lane's cells are spread evenly over their slice. Left to the tools, the pins
+       were packed into 3 um at one end of the slice and the cells into a cluster at close to 100%
+       local density, where the routers failed. ``tx_clk``, ``rx_rst_n``, ``tx_rst_n`` and the
+       ``ltssm_*`` pins sit at the middle of the south edge, between lanes 3 and 4.
    * - north-west
      - the twelve receive macros in two rows of three facing pairs below an 8 um strip along the
        north edge. The first row holds the four data macros and two header macros, the second row

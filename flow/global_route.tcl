@@ -8,7 +8,9 @@ read_sdc $::env(REPO_DIR)/constraints/func.sdc
 
 # M8 and M9 carry only the power mesh. Clock nets keep off M2 and M3, where the cells' own pins crowd.
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 $::env(ROUTING_LAYER_ADJUSTMENT)
+foreach {layer adjustment} $::env(ROUTING_LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 
 # The tree's double-spacing rule is taken off every clock net. In the lane slices the router gave it up
 # one net at a time anyway, restarting its overflow iterations after each, and never converged.
