@@ -72,13 +72,15 @@ export CLOCK_BALANCE_TARGET_PS = 55
 export CLOCK_BALANCE_STEP_PS   = 20
 export CLOCK_BALANCE_CELL      = BUFx4_ASAP7_75t_SL
 
-# Global routing. The platform's 0.25 left 49,221 overflow after one iteration, all of it in the
-# north-east corner and the lane band; 0.10 left 12,258 (runs/groute_2.rst).
-export ROUTING_LAYER_ADJUSTMENT = 0.10
+# Global routing, capacity held back per layer. A flat 0.10 left 37 to 50% of M2 to M4 in use and the
+# detailed router 89,909 violations, most of them on M2 to M4 (runs/route_2.rst). On the same
+# database, 0.45, 0.35 and 0.20 on M2 to M4 and 0.10 above moved a third of the M2 demand to M4 to
+# M7, with overflow only in lane 0's slice (runs/groute_5.rst).
+export ROUTING_LAYER_ADJUSTMENTS = M2 0.45 M3 0.35 M4 0.20 M5 0.10 M6 0.10 M7 0.05
 
 # Detailed routing: iterations in one pass (the tool's default is 64). Three took 73, 91 and 63 minutes
 # at 12 threads with fill placed ahead of the router (runs/route_2.rst).
-export DETAIL_ROUTE_ITERATIONS = 3
+export DETAIL_ROUTE_ITERATIONS = 2
 
 # ECO round on the routed database (flow/eco.tcl): hold margin on extracted parasitics
 export ECO_HOLD_MARGIN_PS = 5
