@@ -44,7 +44,7 @@ puts "clock gates: $gates now $::env(CLOCK_GATE_CELL)"
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFER) -sink_clustering_enable \
   {*}$::env(CTS_OPTIONS) -repair_clock_nets
 
-# Each SRAM clock pin goes on the nearest leaf net of its clock: a tree buffer's output that drives flops
+# Each SRAM clock pin goes beside the nearest leaf net of its clock: a tree buffer's output that drives flops
 proc leaf_nets {net} {
   set leaves {}
   if {$net eq "NULL"} { return {} }
@@ -54,7 +54,7 @@ proc leaf_nets {net} {
     set inst [$iterm getInst]
     if {[string match BUF* [[$inst getMaster] getName]]} {
       lappend leaves {*}[leaf_nets [[$inst findITerm Y] getNet]]
-    } elseif {[[$inst getMaster] isSequential]} {
+    } elseif {[[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]} {
       set drives_flops 1
     }
   }
@@ -62,6 +62,8 @@ proc leaf_nets {net} {
   return $leaves
 }
 
+set macro_buffer_master [[ord::get_db] findMaster $::env(CLOCK_BALANCE_CELL)]
+set macro_buffers 0
 foreach entry $macro_pins {
   lassign $entry iterm root
   lassign [$iterm getAvgXY] found pin_x pin_y
@@ -78,9 +80,30 @@ foreach entry $macro_pins {
       }
     }
   }
-  $iterm connect $best
-  puts [format "%s/%s on %s, %.1f um from its buffer" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
-        [$best getName] [expr {$best_distance / double($dbu)}]]
+
+  # The pin gets a buffer of its own beside the leaf's buffer, on the same input net. Hung on the leaf
+  # itself, its load made those leaves the latest of the tree, 20 to 40 ps behind the rest
+  # (runs/cts_5.rst, runs/cts_6.rst).
+  set leaf_buffer {}
+  foreach driver [$best getITerms] {
+    if {[$driver isOutputSignal]} { set leaf_buffer [$driver getInst] }
+  }
+  if {$leaf_buffer eq {} || [$leaf_buffer findITerm A] eq "NULL"} {
+    $iterm connect $best
+    continue
+  }
+  set buffer [odb::dbInst_create $block $macro_buffer_master clkbuf_macro_$macro_buffers]
+  set net [odb::dbNet_create $block clknet_macro_$macro_buffers]
+  $net setSigType CLOCK
+  lassign [$leaf_buffer getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  incr macro_buffers
+  puts [format "%s/%s on its own buffer beside %s, %.1f um away" [[$iterm getInst] getName] \
+        [[$iterm getMTerm] getName] [$leaf_buffer getName] [expr {$best_distance / double($dbu)}]]
 }
 
 # Scan chains in clock-leaf order

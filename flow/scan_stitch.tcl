@@ -138,14 +138,16 @@ foreach region [$block getRegions] {
     }
   }
 }
-# Buffer tree on scan_en
-# The functional constraints hold scan_en at 0, so repair_design would leave its 27,000 loads on one
-# wire. Released here, it gets a tree sized by the cells' slew and capacitance limits.
-unset_case_analysis [get_ports scan_en]
+# Buffer trees on scan_en and test_mode
+# The functional constraints hold both at 0, so repair_design would leave their loads on one wire:
+# scan_en's 27,000, and test_mode's reset bypass gates in every reset synchronizer, which sign-off
+# found at 3.4 ns of slew. Released here, they get trees sized by the cells' slew and capacitance
+# limits.
+unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
 set cells_before [llength [$block getInsts]]
 repair_design
-puts "scan_en tree and design repair: [expr {[llength [$block getInsts]] - $cells_before}] buffers"
+puts "scan_en and test_mode trees and design repair: [expr {[llength [$block getInsts]] - $cells_before}] buffers"
 
 detailed_placement -max_displacement {60 60}
 check_placement
