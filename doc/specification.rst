@@ -775,12 +775,18 @@ Every macro has a 1.08 um keep-out. Signals route on M2 to M7. The grid is M1 an
 M6 straps at 5.4 um pitch, short M7 straps that join M6 to the M8 and M9 mesh at 21.6 um pitch, and
 M5 straps over the macros reaching their M4 supply pins. M8 and M9 carry only power. Static IR drop
 is at most 3% of 0.63 V (18.9 mV) per rail, with the macros at 3 mW (256x128), 1.5 mW (128x64) and
-1 mW (64x64), 20 mW together. IR drop has not been analysed yet.
+1 mW (64x64), 20 mW together. Sign-off adds these figures to the power that the macros' Liberty
+gives them, and the platform's register file views carry 1.345 pJ on each edge of both clocks, so
+sign-off counts 96 mW for the macros and 180 mW for the block on the bench workload. On that power
+the first routed database dropped 12.4% on VDD and 8.5% on VSS, most of it over the receive macros
+(runs/signoff_1.rst), so the grid is not final.
 
-The core_clk tree is to be built with the stock tree builder, clock wires on M5 and BUFx12 buffers,
-with the SRAM clock pins on the register tree. A planned trunk from the west edge comes in only if
-insertion misses 350 ps. No clock tree has been built yet. Synthesis maps LVT, RVT and SLVT together
-at the slow corner, and SLVT stays under 35% of all cells.
+The core_clk tree is built with the stock tree builder, clock wires on M5 and BUFx12 buffers, with
+the SRAM clock pins on the register tree, each on a buffer of its own beside the nearest leaf
+buffer. Leaves more than 55 ps ahead of the latest get balancing buffers. On the first routed
+database the largest insertion at SS was 411 ps, so the planned trunk from the west edge is needed.
+Synthesis maps LVT, RVT and SLVT together at the slow corner, and SLVT stays under 35% of all cells
+(24.1% routed).
 
 Timing after placement rests on the typical-only macro views, so every figure is an estimate. In
 ``place_1`` core_clk misses by 168 ps, on paths from ``fab_rx_ready`` into the queues' read side and

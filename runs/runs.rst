@@ -207,3 +207,47 @@ so every timing figure here is an estimate. Records of the runs are beside this 
      - not run
      - 134,402 after synthesis (133,602 at 6f6f7af)
      - 24,543 cells after synthesis (24,438 at 6f6f7af)
+   * - :doc:`groute_5`
+     - 6f6f7af
+     - scratch global routes of the cts_5 database with adjustments per layer
+     - -82.5 and -216.0 on global-route parasitics
+     - not summed
+     - not summed
+     - not run
+     - 335 and 2,202, all but 3 in lane 0's slice
+     - not run
+     - as cts_5
+     - as cts_5
+   * - :doc:`place_4`
+     - 6f6f7af
+     - detailed placement with the PIPE pins and lane cells spread over the slices
+     - met (ideal clocks)
+     - 0
+     - met
+     - not run
+     - not run
+     - not run
+     - not counted
+     - not summed
+   * - :doc:`cts_6`
+     - 6f6f7af
+     - scan chains, clock tree, leaf balancing (1,424 buffers), timing repair
+     - +0.1 (insertion 417 ps mean, 460 largest, skew 57 ps)
+     - 0
+     - met; rx clocks +64 to +234, tx_clk +64.6
+     - met at FF (5,135 hold buffers)
+     - not run
+     - not run
+     - 139,536 logic, 14 macros, 6,731 taps, 611 tree and 1,424 balancing buffers
+     - not summed
+   * - :doc:`groute_6`
+     - 6f6f7af
+     - global route on the cts_6 database, adjustments 0.45, 0.35, 0.20 on M2 to M4
+     - -44.1 on global-route parasitics (95 endpoints; insertion 442 ps mean, 491 largest)
+     - -0.80
+     - rx_clk0 -295.1 (144), rx_clk1-7 met, tx_clk +46.4
+     - core_clk -20.3 at FF (144), rx_clk7 -2.1 (6)
+     - 0
+     - not run
+     - as cts_6
+     - as cts_6

@@ -32,7 +32,7 @@ the detours and shorts of an unfinished route.
 | receive throughput (workload run) | at least 230 Gb/s | 238.3 Gb/s | signoff_1 bench (6f6f7af) |
 | lane pins to Ack/Nak decision | at most 24 core cycles | at most 31.6 cycles to the Ack DLLP at the pins, against 40 (24 plus 16 for the transmit path); the decision itself is not visible at the ports | test=skew at +-5300 ppm, 959688b |
 | skew run: 5,300 ppm and 5 ns of lane skew | every TLP delivered | passes at +5,300 and -5,300 ppm; 100 us at -5,300 ppm without partner elastic buffer over- or underflow | test=skew, 959688b |
-| cells | about 50,000 (estimate); sign-off ceiling 150,000 after synthesis | 133,588 after synthesis; 145,819 placed cells in the final database (taps and fill not counted) | signoff_1 (6f6f7af) |
+| cells | about 50,000 (estimate); sign-off ceiling 150,000 after synthesis | 133,588 after synthesis and 145,819 placed cells in the final database, taps and fill not counted (signoff_1, 6f6f7af); 134,402 after synthesis of the frozen RTL | signoff_1 (6f6f7af), synth_2 (ce8d130) |
 | SRAMs | 14 | 2 x 256x128, 4 x 128x64, 8 x 64x64 | |
 | elastic FIFO depth | 8 to 16, at least 14 for 5 ns of skew | 16 | |
 | SLVT share | at most 35% | 24.1% of cells on the routed database (`make checks`) | signoff_1 (6f6f7af) |
@@ -49,8 +49,12 @@ the detours and shorts of an unfinished route.
 
 ## Status
 
-The RTL is frozen at commit 6f6f7af: later changes to it go through the review table and, once the
-design is signed off, through ECO patches. The design is not signed off.
+The RTL is frozen at commit ce8d130. The changes since 6f6f7af are the ones that sign-off's rtl
+comparison called for: state registers keep their binary code and merged copies are written once,
+so that every register of the RTL has its partner in the netlist ([runs/synth_2.rst](runs/synth_2.rst)).
+The comparison passes on the synthesized netlist of ce8d130; the routed database and every
+`signoff_1` figure predate it. Later RTL changes go through the review table and, once the design is
+signed off, through ECO patches. The design is not signed off.
 
 The first full pass reached its verdict. `make signoff` ran from a clean checkout of fd6c3fe and
 reused every flow stage from the build folder, since the content of their inputs was unchanged. Its
@@ -82,18 +86,26 @@ Open, in the order that closure takes them:
 - Detailed routing is not finished: 78,457 router markers and 20,185 shorts in the final database,
   most in lane 0's slice and along the receive macros' east side, and with them the DRC and LVS
   misses. Each lane's PIPE pins sat in 3 um at one end of its slice and its cells in a cluster at
-  close to 100% local density ([runs/groute_5.rst](runs/groute_5.rst)).
+  close to 100% local density ([runs/groute_5.rst](runs/groute_5.rst)). A second physical pass on the
+  6f6f7af netlist places the PIPE pins evenly over their slices, spreads each lane's cells over its
+  slice and holds back more of M2 to M4: global routing has no overflow
+  ([runs/place_4.rst](runs/place_4.rst), [runs/cts_6.rst](runs/cts_6.rst),
+  [runs/groute_6.rst](runs/groute_6.rst)). Lane 0 then misses setup by 295 ps on global-route
+  parasitics, since its cells keep the stretched order of the first placement pass.
 - Static IR drop of 12.4% (VDD) and 8.5% (VSS) against 3%, worst over the receive macros.
 - Setup at SS in lane 0 and lane 1 (-256.6 and -100.5 ps) and core_clk (-59.8 ps); hold at FF on
   SRAM write data (-42.0 ps). The ECO round on the routed wires (`make eco`) is written and has not
   run.
 - Hold in `shift` between domains and at `apb_prdata` (-220.9 ps): the flow repairs hold in `func`
   only.
-- `test_mode` has no buffer tree (3.4 ns of slew at the reset synchronizers).
+- `test_mode` has no buffer tree in the routed database (3.4 ns of slew at the reset synchronizers);
+  the scan stage now builds one beside `scan_en`'s, and has not run in a full pass yet.
 - core_clk insertion (411.4 ps largest at SS against 350) and skew (83.2 ps against 80). The latest
-  leaves carry an SRAM clock pin; the trunk is not written.
-- The rtl comparison (open in signoff/pending): registers without a reset that synthesis recoded to
-  one-hot and merged copies leave 7,865 registers unmatched.
+  leaves carry an SRAM clock pin. The tree stage now gives each SRAM clock pin a buffer of its own,
+  which took the latest sink 21 ps earlier in a scratch run ([runs/cts_6.rst](runs/cts_6.rst)); the
+  trunk is not written.
+- The rtl comparison failed on the routed database (5 registers differ, 7,865 unmatched). The frozen
+  RTL passes it on its synthesized netlist; it has not run on a routed netlist of that RTL.
 - CI took 37.7 minutes on the last landing (aim 20).
 - Known weaknesses and what the bench does not test yet are listed in
   [doc/verification.rst](doc/verification.rst).
@@ -110,7 +122,7 @@ model` only). `build/` holds every generated file and is never committed.
 | `make bench` | `signoff run signoff/pcie_port.toml --only lock,design,bench` |
 | `make place` | synthesis and every physical stage through detailed placement |
 | `make early` | early sign-off on the detailed-placed database |
-| `make scan`, `make cts`, `make groute`, `make route`, `make final` | scan stitching with the `scan_en` tree, the clock tree with leaf balancing and repair at SS and FF, global routing, fill and detailed routing, and the final database, DEF and netlists, each on the stage before |
+| `make scan`, `make cts`, `make groute`, `make route`, `make final` | scan stitching with the `scan_en` and `test_mode` trees, the clock tree with leaf balancing and repair at SS and FF, global routing, detailed routing, and the final database with fill, its DEF and netlists, each on the stage before |
 | `make eco` | an ECO round on the routed database: repair on extracted parasitics, then the touched nets routed again (written, not yet run; not yet an input of `make final`) |
 | `make gds`, `make spef`, `make views` | the GDS, the SPEF of each corner, and the hand-off views (GDS, LEF, Liberty per corner, netlists, SPEF, SDC for both modes) in build/views |
 | `make checks`, `make reset-x`, `make scan-shift` | the project's own checks on the final database, the four-state reset simulation and the scan shift simulation; `checks-cases`, `netlist-cases` and `check-views-cases` run their bad inputs |
