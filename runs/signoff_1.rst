@@ -131,6 +131,12 @@ On the same database, with the run's SPEF (``make checks``):
    * - scan shift (``make scan-shift``, final netlist)
      - pass: 33,078 bits on 32 chains (26,890 scan flops) as expected
 
+Every bad input of the own checks failed as it must: a missing SPEF, a slowed Gray bit, a missing
+Gray bus, a slowed clock leaf, an all-SLVT count and a 30% density limit (``make checks-cases``), an
+unreset register and a broken chain in the reset and scan simulations (``make netlist-cases``), and
+the stream and feed-point inputs (``make check-views-cases``). ``make signoff`` took 276 minutes in
+all and ended with its exit status 1, because ``signoff run`` and ``make checks`` failed.
+
 What closure should fix first
 -----------------------------
 
