@@ -78,9 +78,9 @@ export CLOCK_BALANCE_CELL      = BUFx4_ASAP7_75t_SL
 # M7, with overflow only in lane 0's slice (runs/groute_5.rst).
 export ROUTING_LAYER_ADJUSTMENTS = M2 0.45 M3 0.35 M4 0.20 M5 0.10 M6 0.10 M7 0.05
 
-# Detailed routing: iterations in one pass (the tool's default is 64). Three took 73, 91 and 63 minutes
-# at 12 threads with fill placed ahead of the router (runs/route_2.rst).
-export DETAIL_ROUTE_ITERATIONS = 2
+# Detailed routing: iterations in one pass (the tool's default is 64). On the spread lanes two
+# iterations left 54,457 and then 11,812 violations, about an hour each at 12 threads (runs/route_3.rst).
+export DETAIL_ROUTE_ITERATIONS = 3
 
 # ECO round on the routed database (flow/eco.tcl): hold margin on extracted parasitics
 export ECO_HOLD_MARGIN_PS = 5

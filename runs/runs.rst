@@ -251,3 +251,14 @@ so every timing figure here is an estimate. Records of the runs are beside this 
      - not run
      - as cts_6
      - as cts_6
+   * - :doc:`route_3`
+     - 6f6f7af
+     - detailed route of the groute_6 database, two iterations at 12 threads
+     - not timed
+     - not timed
+     - not timed
+     - as groute_6
+     - 0 (global route)
+     - 11,812 after the second iteration (54,457 after the first)
+     - as cts_6
+     - as cts_6
