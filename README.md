@@ -90,8 +90,10 @@ Open, in the order that closure takes them:
   6f6f7af netlist places the PIPE pins evenly over their slices, spreads each lane's cells over its
   slice and holds back more of M2 to M4: global routing has no overflow
   ([runs/place_4.rst](runs/place_4.rst), [runs/cts_6.rst](runs/cts_6.rst),
-  [runs/groute_6.rst](runs/groute_6.rst)). Lane 0 then misses setup by 295 ps on global-route
-  parasitics, since its cells keep the stretched order of the first placement pass.
+  [runs/groute_6.rst](runs/groute_6.rst)), and two detailed-route iterations leave 11,812
+  violations, spread over the die, against 89,774 in `route_2` ([runs/route_3.rst](runs/route_3.rst)).
+  Lane 0 then misses setup by 295 ps on global-route parasitics, since its cells keep the stretched
+  order of the first placement pass. That database was not taken further.
 - Static IR drop of 12.4% (VDD) and 8.5% (VSS) against 3%, worst over the receive macros.
 - Setup at SS in lane 0 and lane 1 (-256.6 and -100.5 ps) and core_clk (-59.8 ps); hold at FF on
   SRAM write data (-42.0 ps). The ECO round on the routed wires (`make eco`) is written and has not
@@ -105,7 +107,9 @@ Open, in the order that closure takes them:
   which took the latest sink 21 ps earlier in a scratch run ([runs/cts_6.rst](runs/cts_6.rst)); the
   trunk is not written.
 - The rtl comparison failed on the routed database (5 registers differ, 7,865 unmatched). The frozen
-  RTL passes it on its synthesized netlist; it has not run on a routed netlist of that RTL.
+  RTL passes it on its synthesized netlist; it has not run on a routed netlist of that RTL. Taken
+  through placement with the current flow, the frozen RTL misses setup at placement by 50.1 ps on
+  one endpoint (`timer_due` in tx_dll, a path with 200 um of wire), with every other clock met.
 - CI took 37.7 minutes on the last landing (aim 20).
 - Known weaknesses and what the bench does not test yet are listed in
   [doc/verification.rst](doc/verification.rst).
