@@ -109,7 +109,7 @@ Open, in the order that closure takes them:
 - The rtl comparison failed on the routed database (5 registers differ, 7,865 unmatched). The frozen
   RTL passes it on its synthesized netlist; it has not run on a routed netlist of that RTL. Taken
   through placement with the current flow, the frozen RTL misses setup at placement by 50.1 ps on
-  one endpoint (`timer_due` in tx_dll, a path with 200 um of wire), with every other clock met.
+  one endpoint (`timer_due` in tx_dll, a path through four long-wire buffers), with every other clock met.
 - CI took 37.7 minutes on the last landing (aim 20).
 - Known weaknesses and what the bench does not test yet are listed in
   [doc/verification.rst](doc/verification.rst).
