@@ -104,12 +104,12 @@ $(eval $(call stage,6_final,$(RESULTS)/5_2_route.odb,final.tcl clock_report.tcl)
 # ECO round on the routed database (repair on extracted parasitics, then incremental routing). It is a
 # stage of its own beside the chain and not yet an input of 6_final.
 $(eval $(call stage,5_3_eco,$(RESULTS)/5_2_route.odb,eco.tcl clock_report.tcl lane_slices.tcl,$(BOTH_CORNERS)))
-$(RESULTS)/5_3_eco.odb: override NUM_CORES = 6
+$(RESULTS)/5_3_eco.odb: private override NUM_CORES = 6
 
 # Pin access (in global routing) and detailed routing are most of the run time, so they take twelve
 # of the fifteen cores
-$(RESULTS)/5_1_global_route.odb: override NUM_CORES = 12
-$(RESULTS)/5_2_route.odb: override NUM_CORES = 12
+$(RESULTS)/5_1_global_route.odb: private override NUM_CORES = 12
+$(RESULTS)/5_2_route.odb: private override NUM_CORES = 12
 
 # Chains, domains and lengths on the stitched database
 check-scan: $(RESULTS)/4_1_scan.odb
