@@ -772,14 +772,17 @@ larger for the reasons given under the units above. After placement and repair t
      - scan ports
 
 Every macro has a 1.08 um keep-out. Signals route on M2 to M7. The grid is M1 and M2 rails, M5 and
-M6 straps at 5.4 um pitch, short M7 straps that join M6 to the M8 and M9 mesh at 21.6 um pitch, and
-M5 straps over the macros reaching their M4 supply pins. M8 and M9 carry only power. Static IR drop
+M6 straps at 5.4 um pitch, short M7 straps at 10.8 um that join M6 to the M8 and M9 mesh, and M5
+straps over the macros reaching their M4 supply pins. M8 and M9 carry only power, so their 1.6 um
+straps stand at 5.4 um pitch, where a bump's current spreads before it reaches M7. Static IR drop
 is at most 3% of 0.63 V (18.9 mV) per rail, with the macros at 3 mW (256x128), 1.5 mW (128x64) and
 1 mW (64x64), 20 mW together. Sign-off adds these figures to the power that the macros' Liberty
 gives them, and the platform's register file views carry 1.345 pJ on each edge of both clocks, so
 sign-off counts 96 mW for the macros and 180 mW for the block on the bench workload. On that power
 the first routed database dropped 12.4% on VDD and 8.5% on VSS, most of it over the receive macros
-(runs/signoff_1.rst), so the grid is not final.
+(runs/signoff_1.rst). A bump's current runs 21.6 um along a single M9 and M8 strap pair at
+that run's pitch before the next crossing shares it. By a hand estimate that is 10 to 25 mV, as seen away from
+the macros, so the M8 and M9 pitch went from 21.6 to 5.4 um.
 
 The core_clk tree is built with the stock tree builder, clock wires on M5 and BUFx12 buffers, with
 the SRAM clock pins on the register tree, each on a buffer of its own beside the nearest leaf
@@ -799,8 +802,8 @@ The supply reaches the block from the chip's bump array, which lands on our M9 s
 analysis feeds each rail only where a bump would. A grid that is fed along all of its top straps
 shows almost no drop and says nothing about the mesh below.
 
-We model micro-bumps at 43.2 um pitch in both directions. That is twice the M9 strap pitch of
-21.6 um, so the bump grid lines up with our mesh and every bump sits over one VSS and VDD strap
+We model micro-bumps at 43.2 um pitch in both directions. That is eight times the M9 strap pitch of
+5.4 um, so the bump grid lines up with our mesh and every bump column sits over a VSS and VDD strap
 pair. It is also within the usual micro-bump range of about 40 to 55 um. C4 bumps at 130 um or more
 would leave two or three bumps over the core, and the current would then spread in a redistribution
 layer above M9 that is not part of this block. The bump rows alternate between VDD and VSS, as in a
@@ -819,9 +822,9 @@ plain power bump map.
    * - rails
      - rows from the south are VDD, VSS, VDD, VSS, so each rail has 14 bumps in two rows 86.4 um apart
    * - landing
-     - a 16 um pad on its own rail's strap of the pair below it
+     - a 16 um pad on every strap of its own rail under it
    * - feed points
-     - four per bump, 4 um apart along the strap under the pad, 56 per rail
+     - four per strap under the pad, 4 um apart along the strap
 
 M9 is thin in this kit. A single point per bump would push the whole bump current into one spot of
 a 1.6 um strap and overstate the drop, so the points along the strap under the pad stand in for the

@@ -18,11 +18,11 @@ CHECK_ENV = ODB=$(ODB) TARGETS=$(CHECK_TARGETS) ALLOW_ESTIMATE=$(ESTIMATE) FLOW_
 CHECK_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 VERDICTS = grep -E '^(PASS|FAIL|NOTE|INFO) '
 
-.PHONY: checks check-gray check-clocks check-slvt check-density checks-cases
+.PHONY: checks check-gray check-clocks check-slvt check-density check-scan-hold checks-cases
 
 # Every check runs, and the target fails if any of them failed
 checks:
-	@status=0; for check in check-gray check-clocks check-slvt check-density; do \
+	@status=0; for check in check-gray check-clocks check-slvt check-density check-scan-hold; do \
 	  $(CHECK_MAKE) $$check || status=1; done; exit $$status
 
 # One OpenROAD session for each corner. The verdicts go to the terminal, the rest to the log.
@@ -60,6 +60,17 @@ check-slvt:
 check-density:
 	$(call database_check,density,slice_density.py,$(DENSITY_SETTINGS))
 
+# The shift constraints drop hold on scan flops' D inputs between domains; this holds the scan cells'
+# Liberty functions to what that needs
+SCAN_LIBERTY ?= $(foreach vt,R L SL,$(foreach corner,SS TT FF,\
+                  $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_$(vt)VT_$(corner)_nldm_220123.lib))
+check-scan-hold:
+	@mkdir -p $(CHECK_DIR)
+	@python3 $(REPO_DIR)/scripts/scan_hold_proof.py $(SCAN_LIBERTY) > $(CHECK_DIR)/scan_hold.log 2>&1; rc=$$?; \
+	  $(VERDICTS) $(CHECK_DIR)/scan_hold.log; \
+	  if [ $$rc -ne 0 ]; then grep -q '^FAIL ' $(CHECK_DIR)/scan_hold.log || echo "FAIL scan hold proof: exit $$rc"; fi; \
+	  exit $$rc
+
 # Bad inputs, each of which must make its check fail with the verdict named here. The timing cases
 # run at the slow corner only, on copies of its SPEF.
 CASES = $(REPO_DIR)/tests/cases/checks
@@ -73,9 +84,9 @@ define expect_failure
 endef
 
 .PHONY: checks-case-missing-spef checks-case-gray-bit checks-case-gray-count checks-case-clock-leaf \
-        checks-case-slvt checks-case-density
+        checks-case-slvt checks-case-density checks-case-scan-hold
 checks-cases: checks-case-missing-spef checks-case-gray-bit checks-case-gray-count checks-case-clock-leaf \
-              checks-case-slvt checks-case-density
+              checks-case-slvt checks-case-density checks-case-scan-hold
 
 checks-case-missing-spef:
 	$(call expect_failure,missing_spef,check-gray CHECK_CORNERS=slow ESTIMATE=0 SPEF_SLOW=$(CASE_OUT)/none.spef,slow: SPEF)
@@ -100,3 +111,6 @@ checks-case-slvt:
 
 checks-case-density:
 	$(call expect_failure,density,check-density DENSITY_SETTINGS=$(CASES)/lane_density_30.mk,slice [0-7]: density)
+
+checks-case-scan-hold:
+	$(call expect_failure,scan_hold,check-scan-hold SCAN_LIBERTY=$(CASES)/scan_cell_d_leaks.lib,scan hold proof: SDFHx1_D_LEAKS)

@@ -7,10 +7,11 @@ import sys
 
 from openroad import Design, Tech
 
-# Bumps at twice the M9 strap pair pitch of flow/grid.tcl, so each one lands over a VDD and VSS pair.
-# Rows alternate VDD and VSS from the south, and a bump reaches its strap through a 16 um pad.
-STRAP_PITCH = 21.6
-BUMP_PITCH = 2 * STRAP_PITCH
+# Bumps at eight times the M9 strap pair pitch of flow/grid.tcl, so each column lies over a VDD and VSS
+# pair. Rows alternate VDD and VSS from the south, and a bump reaches every strap of its rail under its
+# 16 um pad.
+STRAP_PITCH = 5.4
+BUMP_PITCH = 43.2
 PAD = 16.0
 POINT_STEP = 4.0
 RAILS = ("VDD", "VSS")
@@ -41,16 +42,17 @@ for rail in RAILS:
     if not straps[rail]:
         failures.append(f"{rail} has no M9 strap")
 
-# Bump columns over every other strap pair, in the phase that centres them on the core; rows centred too
+# Bump columns over every eighth strap pair, in the phase that centres them on the core; rows centred too
 core_left, core_bottom = core.xMin() / dbu, core.yMin() / dbu
 core_right, core_top = core.xMax() / dbu, core.yMax() / dbu
 pairs = []
 for vdd in sorted((left + right) / 2 for left, _, right, _ in straps["VDD"]):
-    beside = [(left + right) / 2 for left, _, right, _ in straps["VSS"] if abs((left + right) / 2 - vdd) < STRAP_PITCH / 4]
+    beside = [(left + right) / 2 for left, _, right, _ in straps["VSS"] if abs((left + right) / 2 - vdd) < STRAP_PITCH / 2]
     if beside:
         pairs.append((vdd + min(beside, key=lambda vss: abs(vss - vdd))) / 2)
 pairs = sorted(set(round(pair, 4) for pair in pairs))
-phases = [pairs[phase::2] for phase in (0, 1) if pairs[phase::2]]
+step = round(BUMP_PITCH / STRAP_PITCH)
+phases = [pairs[phase::step] for phase in range(step) if pairs[phase::step]]
 columns = min(phases, key=lambda xs: abs(sum(xs) / len(xs) - (core_left + core_right) / 2)) if phases else []
 if not columns:
     failures.append("no VDD and VSS strap pair on M9")
