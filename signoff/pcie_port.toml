@@ -118,118 +118,342 @@ output_ns = [0.0, 0.47]
 # from the grid database 2_6_grid.odb.
 [power]
 sources.VDD = [
-  ["M9", 31.160, 6.825],
-  ["M9", 31.160, 10.825],
-  ["M9", 31.160, 14.825],
-  ["M9", 31.160, 18.825],
-  ["M9", 74.360, 6.825],
-  ["M9", 74.360, 10.825],
-  ["M9", 74.360, 14.825],
-  ["M9", 74.360, 18.825],
-  ["M9", 117.560, 6.825],
-  ["M9", 117.560, 10.825],
-  ["M9", 117.560, 14.825],
-  ["M9", 117.560, 18.825],
-  ["M9", 160.760, 6.825],
-  ["M9", 160.760, 10.825],
-  ["M9", 160.760, 14.825],
-  ["M9", 160.760, 18.825],
-  ["M9", 203.960, 6.825],
-  ["M9", 203.960, 10.825],
-  ["M9", 203.960, 14.825],
-  ["M9", 203.960, 18.825],
-  ["M9", 247.160, 6.825],
-  ["M9", 247.160, 10.825],
-  ["M9", 247.160, 14.825],
-  ["M9", 247.160, 18.825],
-  ["M9", 290.360, 6.825],
-  ["M9", 290.360, 10.825],
-  ["M9", 290.360, 14.825],
-  ["M9", 290.360, 18.825],
-  ["M9", 31.160, 93.225],
-  ["M9", 31.160, 97.225],
-  ["M9", 31.160, 101.225],
-  ["M9", 31.160, 105.225],
-  ["M9", 74.360, 93.225],
-  ["M9", 74.360, 97.225],
-  ["M9", 74.360, 101.225],
-  ["M9", 74.360, 105.225],
-  ["M9", 117.560, 93.225],
-  ["M9", 117.560, 97.225],
-  ["M9", 117.560, 101.225],
-  ["M9", 117.560, 105.225],
-  ["M9", 160.760, 93.225],
-  ["M9", 160.760, 97.225],
-  ["M9", 160.760, 101.225],
-  ["M9", 160.760, 105.225],
-  ["M9", 203.960, 93.225],
-  ["M9", 203.960, 97.225],
-  ["M9", 203.960, 101.225],
-  ["M9", 203.960, 105.225],
-  ["M9", 247.160, 93.225],
-  ["M9", 247.160, 97.225],
-  ["M9", 247.160, 101.225],
-  ["M9", 247.160, 105.225],
-  ["M9", 290.360, 93.225],
-  ["M9", 290.360, 97.225],
-  ["M9", 290.360, 101.225],
-  ["M9", 290.360, 105.225]
+  ["M9", 31.160, 6.960],
+  ["M9", 31.160, 10.960],
+  ["M9", 31.160, 14.960],
+  ["M9", 31.160, 18.960],
+  ["M9", 25.760, 6.960],
+  ["M9", 25.760, 10.960],
+  ["M9", 25.760, 14.960],
+  ["M9", 25.760, 18.960],
+  ["M9", 20.360, 6.960],
+  ["M9", 20.360, 10.960],
+  ["M9", 20.360, 14.960],
+  ["M9", 20.360, 18.960],
+  ["M9", 74.360, 6.960],
+  ["M9", 74.360, 10.960],
+  ["M9", 74.360, 14.960],
+  ["M9", 74.360, 18.960],
+  ["M9", 68.960, 6.960],
+  ["M9", 68.960, 10.960],
+  ["M9", 68.960, 14.960],
+  ["M9", 68.960, 18.960],
+  ["M9", 63.560, 6.960],
+  ["M9", 63.560, 10.960],
+  ["M9", 63.560, 14.960],
+  ["M9", 63.560, 18.960],
+  ["M9", 117.560, 6.960],
+  ["M9", 117.560, 10.960],
+  ["M9", 117.560, 14.960],
+  ["M9", 117.560, 18.960],
+  ["M9", 112.160, 6.960],
+  ["M9", 112.160, 10.960],
+  ["M9", 112.160, 14.960],
+  ["M9", 112.160, 18.960],
+  ["M9", 106.760, 6.960],
+  ["M9", 106.760, 10.960],
+  ["M9", 106.760, 14.960],
+  ["M9", 106.760, 18.960],
+  ["M9", 160.760, 6.960],
+  ["M9", 160.760, 10.960],
+  ["M9", 160.760, 14.960],
+  ["M9", 160.760, 18.960],
+  ["M9", 155.360, 6.960],
+  ["M9", 155.360, 10.960],
+  ["M9", 155.360, 14.960],
+  ["M9", 155.360, 18.960],
+  ["M9", 149.960, 6.960],
+  ["M9", 149.960, 10.960],
+  ["M9", 149.960, 14.960],
+  ["M9", 149.960, 18.960],
+  ["M9", 203.960, 6.960],
+  ["M9", 203.960, 10.960],
+  ["M9", 203.960, 14.960],
+  ["M9", 203.960, 18.960],
+  ["M9", 198.560, 6.960],
+  ["M9", 198.560, 10.960],
+  ["M9", 198.560, 14.960],
+  ["M9", 198.560, 18.960],
+  ["M9", 193.160, 6.960],
+  ["M9", 193.160, 10.960],
+  ["M9", 193.160, 14.960],
+  ["M9", 193.160, 18.960],
+  ["M9", 247.160, 6.960],
+  ["M9", 247.160, 10.960],
+  ["M9", 247.160, 14.960],
+  ["M9", 247.160, 18.960],
+  ["M9", 241.760, 6.960],
+  ["M9", 241.760, 10.960],
+  ["M9", 241.760, 14.960],
+  ["M9", 241.760, 18.960],
+  ["M9", 236.360, 6.960],
+  ["M9", 236.360, 10.960],
+  ["M9", 236.360, 14.960],
+  ["M9", 236.360, 18.960],
+  ["M9", 290.360, 6.960],
+  ["M9", 290.360, 10.960],
+  ["M9", 290.360, 14.960],
+  ["M9", 290.360, 18.960],
+  ["M9", 284.960, 6.960],
+  ["M9", 284.960, 10.960],
+  ["M9", 284.960, 14.960],
+  ["M9", 284.960, 18.960],
+  ["M9", 279.560, 6.960],
+  ["M9", 279.560, 10.960],
+  ["M9", 279.560, 14.960],
+  ["M9", 279.560, 18.960],
+  ["M9", 31.160, 93.360],
+  ["M9", 31.160, 97.360],
+  ["M9", 31.160, 101.360],
+  ["M9", 31.160, 105.360],
+  ["M9", 25.760, 93.360],
+  ["M9", 25.760, 97.360],
+  ["M9", 25.760, 101.360],
+  ["M9", 25.760, 105.360],
+  ["M9", 20.360, 93.360],
+  ["M9", 20.360, 97.360],
+  ["M9", 20.360, 101.360],
+  ["M9", 20.360, 105.360],
+  ["M9", 74.360, 93.360],
+  ["M9", 74.360, 97.360],
+  ["M9", 74.360, 101.360],
+  ["M9", 74.360, 105.360],
+  ["M9", 68.960, 93.360],
+  ["M9", 68.960, 97.360],
+  ["M9", 68.960, 101.360],
+  ["M9", 68.960, 105.360],
+  ["M9", 63.560, 93.360],
+  ["M9", 63.560, 97.360],
+  ["M9", 63.560, 101.360],
+  ["M9", 63.560, 105.360],
+  ["M9", 117.560, 93.360],
+  ["M9", 117.560, 97.360],
+  ["M9", 117.560, 101.360],
+  ["M9", 117.560, 105.360],
+  ["M9", 112.160, 93.360],
+  ["M9", 112.160, 97.360],
+  ["M9", 112.160, 101.360],
+  ["M9", 112.160, 105.360],
+  ["M9", 106.760, 93.360],
+  ["M9", 106.760, 97.360],
+  ["M9", 106.760, 101.360],
+  ["M9", 106.760, 105.360],
+  ["M9", 160.760, 93.360],
+  ["M9", 160.760, 97.360],
+  ["M9", 160.760, 101.360],
+  ["M9", 160.760, 105.360],
+  ["M9", 155.360, 93.360],
+  ["M9", 155.360, 97.360],
+  ["M9", 155.360, 101.360],
+  ["M9", 155.360, 105.360],
+  ["M9", 149.960, 93.360],
+  ["M9", 149.960, 97.360],
+  ["M9", 149.960, 101.360],
+  ["M9", 149.960, 105.360],
+  ["M9", 203.960, 93.360],
+  ["M9", 203.960, 97.360],
+  ["M9", 203.960, 101.360],
+  ["M9", 203.960, 105.360],
+  ["M9", 198.560, 93.360],
+  ["M9", 198.560, 97.360],
+  ["M9", 198.560, 101.360],
+  ["M9", 198.560, 105.360],
+  ["M9", 193.160, 93.360],
+  ["M9", 193.160, 97.360],
+  ["M9", 193.160, 101.360],
+  ["M9", 193.160, 105.360],
+  ["M9", 247.160, 93.360],
+  ["M9", 247.160, 97.360],
+  ["M9", 247.160, 101.360],
+  ["M9", 247.160, 105.360],
+  ["M9", 241.760, 93.360],
+  ["M9", 241.760, 97.360],
+  ["M9", 241.760, 101.360],
+  ["M9", 241.760, 105.360],
+  ["M9", 236.360, 93.360],
+  ["M9", 236.360, 97.360],
+  ["M9", 236.360, 101.360],
+  ["M9", 236.360, 105.360],
+  ["M9", 290.360, 93.360],
+  ["M9", 290.360, 97.360],
+  ["M9", 290.360, 101.360],
+  ["M9", 290.360, 105.360],
+  ["M9", 284.960, 93.360],
+  ["M9", 284.960, 97.360],
+  ["M9", 284.960, 101.360],
+  ["M9", 284.960, 105.360],
+  ["M9", 279.560, 93.360],
+  ["M9", 279.560, 97.360],
+  ["M9", 279.560, 101.360],
+  ["M9", 279.560, 105.360]
 ]
 sources.VSS = [
-  ["M9", 28.760, 50.025],
-  ["M9", 28.760, 54.025],
-  ["M9", 28.760, 58.025],
-  ["M9", 28.760, 62.025],
-  ["M9", 71.960, 50.025],
-  ["M9", 71.960, 54.025],
-  ["M9", 71.960, 58.025],
-  ["M9", 71.960, 62.025],
-  ["M9", 115.160, 50.025],
-  ["M9", 115.160, 54.025],
-  ["M9", 115.160, 58.025],
-  ["M9", 115.160, 62.025],
-  ["M9", 158.360, 50.025],
-  ["M9", 158.360, 54.025],
-  ["M9", 158.360, 58.025],
-  ["M9", 158.360, 62.025],
-  ["M9", 201.560, 50.025],
-  ["M9", 201.560, 54.025],
-  ["M9", 201.560, 58.025],
-  ["M9", 201.560, 62.025],
-  ["M9", 244.760, 50.025],
-  ["M9", 244.760, 54.025],
-  ["M9", 244.760, 58.025],
-  ["M9", 244.760, 62.025],
-  ["M9", 287.960, 50.025],
-  ["M9", 287.960, 54.025],
-  ["M9", 287.960, 58.025],
-  ["M9", 287.960, 62.025],
-  ["M9", 28.760, 136.425],
-  ["M9", 28.760, 140.425],
-  ["M9", 28.760, 144.425],
-  ["M9", 28.760, 148.425],
-  ["M9", 71.960, 136.425],
-  ["M9", 71.960, 140.425],
-  ["M9", 71.960, 144.425],
-  ["M9", 71.960, 148.425],
-  ["M9", 115.160, 136.425],
-  ["M9", 115.160, 140.425],
-  ["M9", 115.160, 144.425],
-  ["M9", 115.160, 148.425],
-  ["M9", 158.360, 136.425],
-  ["M9", 158.360, 140.425],
-  ["M9", 158.360, 144.425],
-  ["M9", 158.360, 148.425],
-  ["M9", 201.560, 136.425],
-  ["M9", 201.560, 140.425],
-  ["M9", 201.560, 144.425],
-  ["M9", 201.560, 148.425],
-  ["M9", 244.760, 136.425],
-  ["M9", 244.760, 140.425],
-  ["M9", 244.760, 144.425],
-  ["M9", 244.760, 148.425],
-  ["M9", 287.960, 136.425],
-  ["M9", 287.960, 140.425],
-  ["M9", 287.960, 144.425],
-  ["M9", 287.960, 148.425]
+  ["M9", 28.760, 50.160],
+  ["M9", 28.760, 54.160],
+  ["M9", 28.760, 58.160],
+  ["M9", 28.760, 62.160],
+  ["M9", 23.360, 50.160],
+  ["M9", 23.360, 54.160],
+  ["M9", 23.360, 58.160],
+  ["M9", 23.360, 62.160],
+  ["M9", 17.960, 50.160],
+  ["M9", 17.960, 54.160],
+  ["M9", 17.960, 58.160],
+  ["M9", 17.960, 62.160],
+  ["M9", 71.960, 50.160],
+  ["M9", 71.960, 54.160],
+  ["M9", 71.960, 58.160],
+  ["M9", 71.960, 62.160],
+  ["M9", 66.560, 50.160],
+  ["M9", 66.560, 54.160],
+  ["M9", 66.560, 58.160],
+  ["M9", 66.560, 62.160],
+  ["M9", 61.160, 50.160],
+  ["M9", 61.160, 54.160],
+  ["M9", 61.160, 58.160],
+  ["M9", 61.160, 62.160],
+  ["M9", 115.160, 50.160],
+  ["M9", 115.160, 54.160],
+  ["M9", 115.160, 58.160],
+  ["M9", 115.160, 62.160],
+  ["M9", 109.760, 50.160],
+  ["M9", 109.760, 54.160],
+  ["M9", 109.760, 58.160],
+  ["M9", 109.760, 62.160],
+  ["M9", 104.360, 50.160],
+  ["M9", 104.360, 54.160],
+  ["M9", 104.360, 58.160],
+  ["M9", 104.360, 62.160],
+  ["M9", 158.360, 50.160],
+  ["M9", 158.360, 54.160],
+  ["M9", 158.360, 58.160],
+  ["M9", 158.360, 62.160],
+  ["M9", 152.960, 50.160],
+  ["M9", 152.960, 54.160],
+  ["M9", 152.960, 58.160],
+  ["M9", 152.960, 62.160],
+  ["M9", 147.560, 50.160],
+  ["M9", 147.560, 54.160],
+  ["M9", 147.560, 58.160],
+  ["M9", 147.560, 62.160],
+  ["M9", 201.560, 50.160],
+  ["M9", 201.560, 54.160],
+  ["M9", 201.560, 58.160],
+  ["M9", 201.560, 62.160],
+  ["M9", 196.160, 50.160],
+  ["M9", 196.160, 54.160],
+  ["M9", 196.160, 58.160],
+  ["M9", 196.160, 62.160],
+  ["M9", 190.760, 50.160],
+  ["M9", 190.760, 54.160],
+  ["M9", 190.760, 58.160],
+  ["M9", 190.760, 62.160],
+  ["M9", 244.760, 50.160],
+  ["M9", 244.760, 54.160],
+  ["M9", 244.760, 58.160],
+  ["M9", 244.760, 62.160],
+  ["M9", 239.360, 50.160],
+  ["M9", 239.360, 54.160],
+  ["M9", 239.360, 58.160],
+  ["M9", 239.360, 62.160],
+  ["M9", 233.960, 50.160],
+  ["M9", 233.960, 54.160],
+  ["M9", 233.960, 58.160],
+  ["M9", 233.960, 62.160],
+  ["M9", 287.960, 50.160],
+  ["M9", 287.960, 54.160],
+  ["M9", 287.960, 58.160],
+  ["M9", 287.960, 62.160],
+  ["M9", 282.560, 50.160],
+  ["M9", 282.560, 54.160],
+  ["M9", 282.560, 58.160],
+  ["M9", 282.560, 62.160],
+  ["M9", 277.160, 50.160],
+  ["M9", 277.160, 54.160],
+  ["M9", 277.160, 58.160],
+  ["M9", 277.160, 62.160],
+  ["M9", 28.760, 136.560],
+  ["M9", 28.760, 140.560],
+  ["M9", 28.760, 144.560],
+  ["M9", 28.760, 148.560],
+  ["M9", 23.360, 136.560],
+  ["M9", 23.360, 140.560],
+  ["M9", 23.360, 144.560],
+  ["M9", 23.360, 148.560],
+  ["M9", 17.960, 136.560],
+  ["M9", 17.960, 140.560],
+  ["M9", 17.960, 144.560],
+  ["M9", 17.960, 148.560],
+  ["M9", 71.960, 136.560],
+  ["M9", 71.960, 140.560],
+  ["M9", 71.960, 144.560],
+  ["M9", 71.960, 148.560],
+  ["M9", 66.560, 136.560],
+  ["M9", 66.560, 140.560],
+  ["M9", 66.560, 144.560],
+  ["M9", 66.560, 148.560],
+  ["M9", 61.160, 136.560],
+  ["M9", 61.160, 140.560],
+  ["M9", 61.160, 144.560],
+  ["M9", 61.160, 148.560],
+  ["M9", 115.160, 136.560],
+  ["M9", 115.160, 140.560],
+  ["M9", 115.160, 144.560],
+  ["M9", 115.160, 148.560],
+  ["M9", 109.760, 136.560],
+  ["M9", 109.760, 140.560],
+  ["M9", 109.760, 144.560],
+  ["M9", 109.760, 148.560],
+  ["M9", 104.360, 136.560],
+  ["M9", 104.360, 140.560],
+  ["M9", 104.360, 144.560],
+  ["M9", 104.360, 148.560],
+  ["M9", 158.360, 136.560],
+  ["M9", 158.360, 140.560],
+  ["M9", 158.360, 144.560],
+  ["M9", 158.360, 148.560],
+  ["M9", 152.960, 136.560],
+  ["M9", 152.960, 140.560],
+  ["M9", 152.960, 144.560],
+  ["M9", 152.960, 148.560],
+  ["M9", 147.560, 136.560],
+  ["M9", 147.560, 140.560],
+  ["M9", 147.560, 144.560],
+  ["M9", 147.560, 148.560],
+  ["M9", 201.560, 136.560],
+  ["M9", 201.560, 140.560],
+  ["M9", 201.560, 144.560],
+  ["M9", 201.560, 148.560],
+  ["M9", 196.160, 136.560],
+  ["M9", 196.160, 140.560],
+  ["M9", 196.160, 144.560],
+  ["M9", 196.160, 148.560],
+  ["M9", 190.760, 136.560],
+  ["M9", 190.760, 140.560],
+  ["M9", 190.760, 144.560],
+  ["M9", 190.760, 148.560],
+  ["M9", 244.760, 136.560],
+  ["M9", 244.760, 140.560],
+  ["M9", 244.760, 144.560],
+  ["M9", 244.760, 148.560],
+  ["M9", 239.360, 136.560],
+  ["M9", 239.360, 140.560],
+  ["M9", 239.360, 144.560],
+  ["M9", 239.360, 148.560],
+  ["M9", 233.960, 136.560],
+  ["M9", 233.960, 140.560],
+  ["M9", 233.960, 144.560],
+  ["M9", 233.960, 148.560],
+  ["M9", 287.960, 136.560],
+  ["M9", 287.960, 140.560],
+  ["M9", 287.960, 144.560],
+  ["M9", 287.960, 148.560],
+  ["M9", 282.560, 136.560],
+  ["M9", 282.560, 140.560],
+  ["M9", 282.560, 144.560],
+  ["M9", 282.560, 148.560],
+  ["M9", 277.160, 136.560],
+  ["M9", 277.160, 140.560],
+  ["M9", 277.160, 144.560],
+  ["M9", 277.160, 148.560]
 ]
