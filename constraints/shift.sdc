@@ -1,11 +1,18 @@
 # pcie_port scan shift mode (ps, fF)
 source /opt/signoff/sdc.tcl
 
-# Test clock, driven by the SoC on every clock port
-set clock_ports [get_ports {core_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3 rx_clk4 rx_clk5 rx_clk6 rx_clk7 tx_clk apb_clk}]
-create_clock -name test_clk -period 10000 $clock_ports
-set_clock_uncertainty -setup 300 [get_clocks test_clk]
-set_clock_uncertainty -hold 8 [get_clocks test_clk]
+# Test clock
+# The SoC drives one 100 MHz test clock on every clock port. It is declared once a port so that each
+# domain keeps a clock of its own name; all of them share one waveform, so the timer relates them as one
+# clock and every path between domains is timed.
+create_clock -name test_core_clk -period 10000 [get_ports core_clk]
+foreach lane {0 1 2 3 4 5 6 7} {
+  create_clock -name test_rx_clk$lane -period 10000 [get_ports rx_clk$lane]
+}
+create_clock -name test_tx_clk -period 10000 [get_ports tx_clk]
+create_clock -name test_apb_clk -period 10000 [get_ports apb_clk]
+set_clock_uncertainty -setup 300 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
 
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
@@ -16,6 +23,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_case_analysis 1 [get_ports scan_en]
 # test_mode is high in test, so the reset ports bypass the reset synchronizers.
 set_case_analysis 1 [get_ports test_mode]
+# The tester holds every reset released while it shifts, since a reset through the bypass would clear
+# the chains.
+set_case_analysis 1 [get_ports {core_rst_n rx_rst_n tx_rst_n apb_rst_n}]
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
@@ -35,14 +45,58 @@ foreach macro {fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64} {
   set_timing_derate -late 1.10 -cell_check [get_lib_cells */$macro]
 }
 
-# Ports at 100 MHz
-set data_inputs {}
-foreach port [all_inputs] {
-  if {[lsearch -exact $clock_ports $port] < 0} { lappend data_inputs $port }
+# Ports at 100 MHz, each on the test clock of the domain whose registers it meets, as in the
+# functional constraints
+set port_groups {}
+foreach lane {0 1 2 3 4 5 6 7} {
+  set lane_ports [get_ports "pipe_rx_valid[$lane]"]
+  for {set bit [expr {32 * $lane}]} {$bit < 32 * $lane + 32} {incr bit} {
+    lappend lane_ports [get_ports "pipe_rx_data[$bit]"]
+  }
+  lappend port_groups test_rx_clk$lane $lane_ports
 }
-set outside [at_mean_arrival test_clk]
+lappend port_groups test_tx_clk [get_ports pipe_tx_data*]
+lappend port_groups test_core_clk [get_ports {fab_* ltssm_*}]
+lappend port_groups test_apb_clk [get_ports apb_p*]
 
-set_input_delay {*}$outside -max 3000 $data_inputs
-set_input_delay {*}$outside -min 0 $data_inputs
-set_output_delay {*}$outside -max 3000 [all_outputs]
-set_output_delay {*}$outside -min 0 [all_outputs]
+# Scan ports by chain: lane k's chain on port k, tx_clk's on 8, apb_clk's on 9, core_clk's on the rest
+foreach lane {0 1 2 3 4 5 6 7} {
+  lappend port_groups test_rx_clk$lane [get_ports "scan_in[$lane] scan_out[$lane]"]
+}
+lappend port_groups test_tx_clk [get_ports "scan_in[8] scan_out[8]"]
+lappend port_groups test_apb_clk [get_ports "scan_in[9] scan_out[9]"]
+set core_scan_ports {}
+for {set chain 10} {$chain < [llength [get_ports scan_in*]]} {incr chain} {
+  lappend core_scan_ports [get_ports "scan_in[$chain]"] [get_ports "scan_out[$chain]"]
+}
+lappend port_groups test_core_clk $core_scan_ports
+
+foreach {clock ports} $port_groups {
+  set outside [at_mean_arrival $clock]
+  set inputs [get_ports $ports -filter "direction == input"]
+  set outputs [get_ports $ports -filter "direction == output"]
+
+  if {[llength $inputs]} {
+    set_input_delay {*}$outside -max 3000 $inputs
+    set_input_delay {*}$outside -min 0 $inputs
+  }
+  if {[llength $outputs]} {
+    set_output_delay {*}$outside -max 3000 $outputs
+    set_output_delay {*}$outside -min 0 $outputs
+  }
+}
+
+# Functional inputs of scan flops between domains
+# While scan_en is high a scan flop loads its scan input and ignores D (the cell's next-state function
+# with SE at 1 is SI alone), so a functional path from one domain into another domain's scan flop
+# carries nothing in shift. Its hold check is dropped; its setup check stays. The chains never cross a
+# domain, so every scan path keeps both checks.
+set test_clocks [get_clocks test_*]
+foreach clock $test_clocks {
+  set scan_cells [get_cells [all_registers -clock $clock -cells] -filter "ref_name =~ SDFH*"]
+  set other_clocks {}
+  foreach other $test_clocks {
+    if {$other ne $clock} { lappend other_clocks $other }
+  }
+  set_false_path -hold -from $other_clocks -to [get_pins -of_objects $scan_cells -filter "lib_pin_name == D"]
+}

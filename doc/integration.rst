@@ -121,7 +121,9 @@ Test
 
 In scan shift the SoC drives one 100 MHz test clock on all eleven clock ports. ``test_mode`` high
 bypasses the reset synchronizers, so each reset input acts directly as a synchronous reset, and
-``scan_en`` opens every clock gate. The flow swaps every flop except the reset synchronizers' for a
+``scan_en`` opens every clock gate. The reset inputs must stay released while the chains shift. The
+shift constraints time each port against the test clock of its own domain's registers, as the
+functional constraints do (``pcie_port_shift.sdc``). The flow swaps every flop except the reset synchronizers' for a
 scan flop after synthesis. The flow stitches ``SCAN_CHAINS`` (32) chains after placement, each within one clock domain: one
 per lane on ``scan_in[0]`` to ``scan_in[7]``, tx_clk on 8, apb_clk on 9 and core_clk on 10 to 31, so
 no lockup latches are needed. After the clock tree each chain is ordered by clock leaf. SDFH flops

@@ -621,7 +621,8 @@ Clocking and crossings
 
 All functional clocks are asynchronous to one another. Setup uncertainty is 3% of each period (28 ps
 on core_clk, 30 ps on rx and tx, 300 ps on apb), hold uncertainty 8 ps. In scan shift one test clock
-of 10 ns drives all eleven clock ports.
+of 10 ns drives all eleven clock ports. The shift constraints name it once for each port, so that
+each domain's ports can count from its own registers' mean clock arrival.
 
 .. list-table::
    :header-rows: 1

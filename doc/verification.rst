@@ -215,12 +215,14 @@ Known weaknesses
   register has its partner, and 109 of 83,982 compare points, mostly the LCRC's XOR trees in
   ``tx_dll``, rest on its random runs (runs/synth_2.rst). It has not run on a routed netlist of this
   RTL.
-* In the ``shift`` constraints all eleven clock ports carry the one test clock, so paths between
-  functional domains are timed as paths within it. A scratch timing session on the repaired tree's
-  database (placement parasitics, FF) found hold misses on the D pins of such paths, for example
-  into ``u_tx_fifo/u_rd_sync``, and on outputs launched from the early rx, tx and APB trees against
-  the test clock's mean arrival, which the core_clk sinks set. The full sign-off run has not judged
-  them yet, and neither hold repair in that mode nor an exception is in the flow.
+* In ``shift`` the one test clock is declared on each clock port under its own name
+  (``test_core_clk``, ``test_rx_clk0`` and so on), with one waveform, so paths between domains are
+  timed as within one clock. Hold is not checked from one domain into another domain's scan flop D
+  pins: with ``scan_en`` high every scan flop loads its scan input. ``make check-scan-hold`` proves
+  that from the Liberty function of every SDFH cell (SE high makes the next state SI, whatever D is),
+  and the scan shift simulation shows every chain shifting with ``scan_en`` high. Paths inside a
+  domain and every scan path keep both checks. In the first full run (``signoff_1``) these paths
+  missed hold by up to 221 ps, since the flow repairs hold in ``func`` only.
 
 Project scripts
 ---------------
