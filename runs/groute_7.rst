@@ -1,0 +1,52 @@
+Global route on the frozen RTL
+==============================
+
+``make signoff`` at commit 34fc26f (RTL ce8d130), on the ``cts_7`` database, with the layer
+adjustments of ``groute_6`` (0.45, 0.35, 0.20 on M2 to M4, 0.10 on M5 and M6, 0.05 on M7). Pin access
+and global routing took 32 minutes at 12 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``groute_6`` (RTL 6f6f7af)
+     - this run
+   * - overflow
+     - 0
+     - 31 (M2 8, M4 8, M6 15), every one in lane 0's slice
+   * - M2, M3, M4 usage
+     - not recorded
+     - 56.3%, 60.9%, 50.8%
+   * - core_clk setup at SS (ps)
+     - -44.1 (95 endpoints)
+     - -236.0 (589 endpoints, -10.8 ns)
+   * - rx_clk0 setup at SS (ps)
+     - -295.1 (144)
+     - -187.2 (92); rx_clk1 to rx_clk7 +56.1 to +220.0
+   * - hold at FF (ps)
+     - core_clk -20.3 (144)
+     - core_clk -26.8 (231)
+   * - core_clk insertion, mean and largest register at SS; skew (ps)
+     - 442, 491
+     - 363.9, 431.4; 95.1
+
+Figures are on global-route parasitics (``5_1_global_route.txt``). A scratch timing session on this
+database read the worst paths:
+
+* core_clk: the clock gating checks of the lanes' FIFO read gates (``fifo/take_gate/icg``), -236.0
+  ps in lane 0 and -49 to -158 ps in the others. The enable starts at lane 0's ``head_valid``, crosses
+  ``u_lane_deskew`` and fans out to all eight lanes, 300 um apart, on unbuffered nets with up to
+  226 ps of slew. The gate's clock arrives at 263 ps against 410 ps at the flops, so the check loses
+  that difference as well. Then the queues' pair buffers and ``tx_dll`` (-50 to -66 ps).
+* The APB read mux into ``u_apb_regs/core_rdata`` misses its 941 ps crossing bound by up to 244 ps.
+* rx_clk0: lane 0's aligner and FIFO rows, -104 to -187 ps.
+
+Every overflow lies in lane 0's slice at x 24 to 26 um. Lane 0's cells stand east of its slice's
+centre (median x 24.8 um in a slice from 2.3 to 38.7 um), while the other lanes' medians lie within
+3 um of their centres. So lane 0 is both congested and slow, as in the earlier passes, and the cause
+in the placement script is not found yet.
+
+Detailed routing started on this database without a timing repair, because global-route repair does
+not finish here (``groute_3``) and the ECO stage has not been tried. The figures above are therefore
+the next pass's list: buffering of the lane-spanning nets, the read gates' clock arrival, lane 0's
+placement, and the APB read mux.
