@@ -41,10 +41,11 @@ database read the worst paths:
 * The APB read mux into ``u_apb_regs/core_rdata`` misses its 941 ps crossing bound by up to 244 ps.
 * rx_clk0: lane 0's aligner and FIFO rows, -104 to -187 ps.
 
-Every overflow lies in lane 0's slice at x 24 to 26 um. Lane 0's cells stand east of its slice's
-centre (median x 24.8 um in a slice from 2.3 to 38.7 um), while the other lanes' medians lie within
-3 um of their centres. So lane 0 is both congested and slow, as in the earlier passes, and the cause
-in the placement script is not found yet.
+Every overflow lies in lane 0's slice at x 24 to 26 um. By count, lane 0's cells stand east of its
+slice's centre (median x 24.8 um in a slice from 2.3 to 38.7 um) and lane 1's west of its centre
+(55.9 in 40.1 to 76.4), already after global placement. The spreading step makes columns of equal
+cell area, not of equal count, so this does not explain the congestion alone. Lane 0 is congested and
+slow, as in the earlier passes, and the cause is not found yet.
 
 Detailed routing started on this database without a timing repair, because global-route repair does
 not finish here (``groute_3``) and the ECO stage has not been tried. The figures above are therefore
