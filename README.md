@@ -60,8 +60,14 @@ The first full pass reached its verdict. `make signoff` ran from a clean checkou
 reused every flow stage from the build folder, since the content of their inputs was unchanged. Its
 `signoff run` in both modes ended with `SIGNOFF FAIL`: 20 checks pass, rtl is open, and routing, drc,
 lvs, ir, slack, clocks and electrical fail ([runs/signoff_1.rst](runs/signoff_1.rst)). Every miss is
-listed in [signoff/pending](signoff/pending) with its figure. A rebuild into an empty build folder
-was not run.
+listed in [signoff/pending](signoff/pending) with its figure.
+
+A second full pass on the frozen RTL runs `make signoff` into an empty build folder, with the flow of
+the second physical pass, the M8 and M9 straps at 5.4 um instead of 21.6 um pitch, and the new `shift`
+constraints. Its tree and global route are recorded ([runs/cts_7.rst](runs/cts_7.rst),
+[runs/groute_7.rst](runs/groute_7.rst)): core_clk misses setup by 236 ps on global-route parasitics,
+at the lanes' FIFO read gates, and lane 0 is congested again. Its sign-off figures are not in yet, so
+the table above still shows `signoff_1`.
 
 Closed:
 - Specification, interface, integration notes, verification plan and review table in doc/.
@@ -94,12 +100,18 @@ Open, in the order that closure takes them:
   violations, spread over the die, against 89,774 in `route_2` ([runs/route_3.rst](runs/route_3.rst)).
   Lane 0 then misses setup by 295 ps on global-route parasitics, since its cells keep the stretched
   order of the first placement pass. That database was not taken further.
-- Static IR drop of 12.4% (VDD) and 8.5% (VSS) against 3%, worst over the receive macros.
+- Static IR drop of 12.4% (VDD) and 8.5% (VSS) against 3%, worst over the receive macros. The M8 and
+  M9 straps now stand at 5.4 um pitch, four times as dense, and the feed points lie on every strap
+  under a bump's pad; no full run has judged that grid yet.
 - Setup at SS in lane 0 and lane 1 (-256.6 and -100.5 ps) and core_clk (-59.8 ps); hold at FF on
   SRAM write data (-42.0 ps). The ECO round on the routed wires (`make eco`) is written and has not
   run.
-- Hold in `shift` between domains and at `apb_prdata` (-220.9 ps): the flow repairs hold in `func`
-  only.
+- Hold in `shift` between domains and at `apb_prdata` (-220.9 ps in `signoff_1`). The `shift`
+  constraints now name the test clock once for each clock port and time each interface against its
+  own domain's registers, as `func` does, hold the resets released, and drop the hold check from one
+  domain into another domain's scan flop D pins, which the scan flops ignore while `scan_en` is high
+  (proof: `make check-scan-hold`). Early sign-off on the scan database passes sdc, constrained and
+  exceptions with them; no full run has judged them yet.
 - `test_mode` has no buffer tree in the routed database (3.4 ns of slew at the reset synchronizers);
   the scan stage now builds one beside `scan_en`'s, and has not run in a full pass yet.
 - core_clk insertion (411.4 ps largest at SS against 350) and skew (83.2 ps against 80). The latest
@@ -129,7 +141,7 @@ model` only). `build/` holds every generated file and is never committed.
 | `make scan`, `make cts`, `make groute`, `make route`, `make final` | scan stitching with the `scan_en` and `test_mode` trees, the clock tree with leaf balancing and repair at SS and FF, global routing, detailed routing, and the final database with fill, its DEF and netlists, each on the stage before |
 | `make eco` | an ECO round on the routed database: repair on extracted parasitics, then the touched nets routed again (written, not yet run; not yet an input of `make final`) |
 | `make gds`, `make spef`, `make views` | the GDS, the SPEF of each corner, and the hand-off views (GDS, LEF, Liberty per corner, netlists, SPEF, SDC for both modes) in build/views |
-| `make checks`, `make reset-x`, `make scan-shift` | the project's own checks on the final database, the four-state reset simulation and the scan shift simulation; `checks-cases`, `netlist-cases` and `check-views-cases` run their bad inputs |
+| `make checks`, `make reset-x`, `make scan-shift` | the project's own checks on the final database (Gray buses, clock insertion and skew, SLVT share, slice density) and on the scan cells' Liberty functions behind the `shift` exception, the four-state reset simulation and the scan shift simulation; `checks-cases`, `netlist-cases` and `check-views-cases` run their bad inputs |
 | `make signoff` | everything from a clean checkout to GDS and the views, `signoff run` in full with its figures written to runs/signoff.csv, then every own check and its bad inputs (hours, outside CI) |
 | `make model` | both Murphi models (not in CI) |
 | `make picture` | the layout picture above |
