@@ -51,7 +51,8 @@ picture: $(PICTURE_DATABASE)
 check-lock:
 	signoff lock
 
-ci: bench-mutants unit test-model ci-place check-floorplan-cases check-views-cases early-global
+ci: bench-mutants unit test-model ci-place check-floorplan-cases check-views-cases check-scan-hold checks-case-scan-hold \
+    early-global
 
 # Full sign-off from a clean checkout: the flow to GDS and the views, the signoff command in full, then
 # the project's own scripts and their bad inputs. Every part runs, and the target fails if any failed.

@@ -134,7 +134,7 @@ model` only). `build/` holds every generated file and is never committed.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, mutants and coverage by `signoff`, the unit benches, the model tests, the flow through global placement with its checks, the floorplan check and the view checks with their bad inputs, and early sign-off on the placed database |
+| `make ci` | the test command: lock, design, bench, mutants and coverage by `signoff`, the unit benches, the model tests, the flow through global placement with its checks, the floorplan check, the view checks and the scan-cell proof with their bad inputs, and early sign-off on the placed database |
 | `make bench` | `signoff run signoff/pcie_port.toml --only lock,design,bench` |
 | `make place` | synthesis and every physical stage through detailed placement |
 | `make early` | early sign-off on the detailed-placed database |
