@@ -80,7 +80,10 @@ export ROUTING_LAYER_ADJUSTMENTS = M2 0.45 M3 0.35 M4 0.20 M5 0.10 M6 0.10 M7 0.
 
 # Detailed routing: iterations in one pass (the tool's default is 64). On the spread lanes two
 # iterations left 54,457 and then 11,812 violations, about an hour each at 12 threads (runs/route_3.rst).
-export DETAIL_ROUTE_ITERATIONS = 3
+# Two, not three: a full pass from an empty build folder then ends, sign-off run included, in about
+# five hours, which one working session holds; the third iteration would add about 45 minutes and
+# leave the route unfinished all the same.
+export DETAIL_ROUTE_ITERATIONS = 2
 
 # ECO round on the routed database (flow/eco.tcl): hold margin on extracted parasitics
 export ECO_HOLD_MARGIN_PS = 5
