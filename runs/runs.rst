@@ -262,3 +262,36 @@ so every timing figure here is an estimate. Records of the runs are beside this 
      - 11,812 after the second iteration (54,457 after the first)
      - as cts_6
      - as cts_6
+   * - place_5
+     - ce8d130
+     - synthesis to detailed placement in an empty build folder (recorded in :doc:`cts_7`)
+     - -50.1 (1 endpoint, ``timer_due`` in tx_dll; ideal clocks)
+     - not summed
+     - met
+     - not run
+     - not run
+     - not run
+     - not counted
+     - not summed
+   * - :doc:`cts_7`
+     - ce8d130
+     - scan chains, clock tree, leaf balancing (557 buffers), timing repair
+     - -15.2 (2 endpoints; insertion 345 ps mean, 388 largest, skew 62 ps)
+     - not summed
+     - rx clocks +64 to +217
+     - met at FF (+6.8 ps, 4,918 hold buffers)
+     - not run
+     - not run
+     - not counted
+     - not summed
+   * - :doc:`groute_7`
+     - ce8d130
+     - global route on the cts_7 database
+     - -236.0 on global-route parasitics (589 endpoints; insertion 364 ps mean, 431 largest, skew 95 ps)
+     - -10.8
+     - rx_clk0 -187.2 (92), rx_clk1-7 +56 to +220
+     - core_clk -26.8 at FF (231)
+     - 31, all in lane 0's slice
+     - not run
+     - as cts_7
+     - as cts_7
