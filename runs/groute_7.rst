@@ -51,3 +51,35 @@ Detailed routing started on this database without a timing repair, because globa
 not finish here (``groute_3``) and the ECO stage has not been tried. The figures above are therefore
 the next pass's list: buffering of the lane-spanning nets, the read gates' clock arrival, lane 0's
 placement, and the APB read mux.
+
+The paths, read again
+---------------------
+
+``make signoff`` into an empty build folder at commit 3f59b79 rebuilt this database with identical
+figures (the same -236.0 ps, 589 endpoints, and the same clock arrivals), since every stage runs at a
+fixed thread count. A scratch timing session on it (global-route parasitics, SS) read the worst path
+of each kind:
+
+* Lane 0's ``take_gate`` enable, -236.0 ps. ``head_valid`` (SDFHx1) drives 19 fF at 188 ps of slew,
+  an INVx1 9.2 fF in 155 ps, and an AND2x2 38.7 fF to ``u_lane_deskew`` at 226 ps of slew: 530 ps
+  from the clock pin to the deskew logic, inside one lane and out of it. The ICG's clock pin hangs on
+  the gated branch of the tree at 263 ps, the register tree's leaves at 410 ps.
+* ``u_tx_dll`` (95 failing ``tl_data`` endpoints, 62 ``slot_dllp``, 33 ``spare_word``, 25
+  ``slack_room``), -65.2 ps: an INVx1 drives 20.4 fF at 338 ps of slew and an AND4x1 23.2 fF.
+* The APB read crossing into ``u_apb_regs/core_rdata``, -243.9 ps against its 941 ps bound:
+  ``hold_addr`` (SDFHx1) drives 30.1 fF, an INVx1 26.8 fF in 202 ps, and an AO32x1 30.7 fF in 328 ps
+  at 488 ps of slew, over Liberty's 320 ps limit.
+* ``u_rx_queue/read_point``, -34.9 ps, from a register file's read data through an INVx1 on 20.4 fF.
+
+Every one of these has a weak cell on a net of 20 to 40 fF. The repair after the tree sees the same
+netlist on placement parasitics with slack to spare, so it leaves them alone; on global-route
+parasitics they cost 150 to 250 ps.
+
+Lane 0's slice: at placement (this session's rebuild of ``place_5``), 1,723 nets whose bounding box
+lies in the lane band cross the vertical line through x = 24 um, against 462 to 915 at the busiest line
+of each other slice. 774 of them are lane 0's aligner nets and 643 its FIFO nets (lane 1: 439 and 294;
+lane 3: 127 and 192). The sum of the half-perimeters of the nets inside one lane is 67,244 um for lane
+0, 34,808 to 42,426 um for lanes 1 to 3 and 5 to 7, and 15,277 um for lane 4. So lane 0's cells are
+in the wrong order within its slice: the spreading step keeps each lane's x order from global
+placement, and lane 0 was placed strung out. That is the cause of its congestion and of its slow
+paths, in this pass and, by the same step, in the earlier ones. See ``place_6`` for the fix.
