@@ -748,9 +748,12 @@ larger for the reasons given under the units above. After placement and repair t
        checked limit of 70%, but global routing overflowed in every slice (runs/groute_2.rst).
        Each ``rx_clk`` pin sits at the middle of its slice, and the lane's 65 PIPE pins are spread
        evenly over the slice in bit order, receive and transmit bits alternating. After global
-       placement each lane's cells are spread evenly over their slice. Left to the tools, the pins
-       were packed into 3 um at one end of the slice and the cells into a cluster at close to 100%
-       local density, where the routers failed. ``tx_clk``, ``rx_rst_n``, ``tx_rst_n`` and the
+       placement each lane's cells are spread evenly over their slice, and then every slice takes
+       the placement of the lane whose own nets are shortest (the lanes are one module, so their
+       cells pair up by name). Left to the tools, the pins were packed into 3 um at one end of the
+       slice and the cells into a cluster at close to 100% local density, where the routers failed;
+       spread from their own global placement, lane 0's cells were out of order, and its slice was
+       congested and slow (runs/groute_7.rst, runs/place_6.rst). ``tx_clk``, ``rx_rst_n``, ``tx_rst_n`` and the
        ``ltssm_*`` pins sit at the middle of the south edge, between lanes 3 and 4.
    * - north-west
      - the twelve receive macros in two rows of three facing pairs below an 8 um strip along the
@@ -786,9 +789,12 @@ that run's pitch before the next crossing shares it. By a hand estimate that is 
 the macros, so the M8 and M9 pitch went from 21.6 to 5.4 um.
 
 The core_clk tree is built with the stock tree builder, clock wires on M5 and BUFx12 buffers, with
-the SRAM clock pins on the register tree, each on a buffer of its own beside the nearest leaf
-buffer. Leaves more than 55 ps ahead of the latest get balancing buffers. On the first routed
-database the largest insertion at SS was 411 ps, so the planned trunk from the west edge is needed.
+the SRAM clock pins on the register tree, each on a buffer of its own at the macro's clock pin,
+fed from the input net of the nearest leaf buffer. Leaves more than 55 ps ahead of the latest get
+balancing buffers. The repair after the tree keeps 20% of margin on slew and load and 50 ps on setup
+slack, since global routing made paths 150 to 250 ps slower than placement parasitics showed. On the
+first routed database the largest insertion at SS was 411 ps, and 440 ps on the second
+(runs/signoff_2.rst), so the planned trunk from the west edge is needed.
 Synthesis maps LVT, RVT and SLVT together at the slow corner, and SLVT stays under 35% of all cells
 (24.1% routed).
 

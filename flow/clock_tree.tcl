@@ -92,10 +92,14 @@ foreach entry $macro_pins {
     $iterm connect $best
     continue
   }
+  # The buffer stands at the macro's clock pin (legalized beside it), so that its output wire is short
+  # and the tree's stronger leaf driver carries the longer wire to it. Beside the leaf buffer, a BUFx4
+  # drove 25.8 fF of wire to the pin in 105 ps (runs/cts_7.rst).
   set buffer [odb::dbInst_create $block $macro_buffer_master clkbuf_macro_$macro_buffers]
   set net [odb::dbNet_create $block clknet_macro_$macro_buffers]
   $net setSigType CLOCK
-  lassign [$leaf_buffer getLocation] x y
+  set x [expr {round($pin_x)}]
+  set y [expr {round($pin_y)}]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
@@ -127,7 +131,11 @@ while {[gets $chains_in line] >= 0} {
   }
   set order [concat {*}[dict values $groups]]
 
-  # The last flop's output reaches scan_out through the port's buffer and any repair buffers
+  # The last flop's output reaches scan_out through the port's buffer and the buffers that repair put
+  # on that net. Only the run of buffers that serve scan_out alone moves to the new last flop: the walk
+  # back from the port stops at a net with other loads. A repair buffer that also drives the old last
+  # flop's functional loads stays where it is; moved with the chain, it gave those loads the new last
+  # flop's output, and 32 registers' next states differed from synthesis (sign-off's equiv, signoff_2).
   set last_net [[[lindex $insts end] findITerm QN] getNet]
   set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
   while {1} {
@@ -136,8 +144,14 @@ while {[gets $chains_in line] >= 0} {
       if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
     }
     set output_input [$driver findITerm A]
-    if {[$output_input getNet] eq $last_net} break
-    set net [$output_input getNet]
+    set upstream [$output_input getNet]
+    if {$upstream eq $last_net || [llength [$upstream getITerms]] != 2 || [llength [$upstream getBTerms]]} break
+    set upstream_driver {}
+    foreach iterm [$upstream getITerms] {
+      if {[$iterm isOutputSignal]} { set upstream_driver [$iterm getInst] }
+    }
+    if {$upstream_driver eq {} || ![string match BUF* [[$upstream_driver getMaster] getName]]} break
+    set net $upstream
   }
 
   set previous [[[lindex $insts 0] findITerm SI] getNet]

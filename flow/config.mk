@@ -65,6 +65,13 @@ export CTS_ROOT_BUFFER = BUFx24_ASAP7_75t_SL
 export CTS_OPTIONS     = -sink_clustering_size 30 -sink_clustering_max_diameter 60 -dont_use_dummy_load -distance_between_buffers 50
 export CLOCK_GATE_CELL = ICGx2_ASAP7_75t_SL
 export HOLD_MARGIN_PS = 10
+# Margins of the repair after the tree (flow/cts_repair.tcl), in percent of Liberty's slew and load limits
+# and in ps of setup slack, against the slower global-route parasitics (runs/groute_7.rst). With the lane
+# template, a scratch pass met setup on every clock at global route with them (runs/place_6.rst).
+# Hold is left at its margin of 10 ps: -20.1 ps at FF on 132 endpoints there, for the ECO round.
+export REPAIR_SLEW_MARGIN = 20
+export REPAIR_CAP_MARGIN  = 20
+export SETUP_MARGIN_PS    = 50
 # Leaf balancing ahead of repair (flow/clock_balance.tcl): leaves more than the target ahead of the latest
 # sink get one SLVT BUFx4 per step of the gap. A one-round trial at 70 ps and 25 ps steps took core_clk
 # skew from 106.9 to 80.5 ps on the cts_2 tree (runs/cts_2.rst).

@@ -17,8 +17,11 @@ estimate_parasitics -placement
 balance_clock_leaves $::env(CLOCK_BALANCE_TARGET_PS) $::env(CLOCK_BALANCE_STEP_PS) $::env(CLOCK_BALANCE_CELL) 2
 estimate_parasitics -placement
 
-repair_design
-repair_timing -setup -skip_pin_swap -repair_tns 50
+# Repair here works on placement parasitics, and global routing made the same netlist 150 to 250 ps
+# slower: weak drivers left on nets of 20 to 30 fF, with slews of 200 to 490 ps, on paths that had
+# slack here (runs/groute_7.rst). Hence margins on slew, load and setup slack.
+repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
+repair_timing -setup -skip_pin_swap -repair_tns 50 -setup_margin $::env(SETUP_MARGIN_PS)
 # Hold repair may use the delay cells, which the platform keeps from synthesis for pin access. One
 # delay cell replaces three or four buffers on a path that needs 100 ps.
 set delay_cells [get_lib_cells {*/HB?xp67_ASAP7_75t_R}]

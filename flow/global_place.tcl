@@ -1,6 +1,7 @@
 # Global placement, with the pins placed again once the cells have found their places
 source $::env(REPO_DIR)/flow/load.tcl
 source $::env(REPO_DIR)/flow/report.tcl
+source $::env(REPO_DIR)/flow/lane_template.tcl
 
 # The global placer counts every blockage of the core into each region's fixed area, so a lane region
 # of 1,100 um2 reads 8,200 um2 of fixed cells, a negative utilization, and placement diverges. The
@@ -184,6 +185,9 @@ foreach region [$block getRegions] {
     set members {}
   }
 }
+
+# Every lane slice then takes the placement of the lane whose own nets are shortest (flow/lane_template.tcl)
+copy_lane_template $block
 
 detailed_placement -max_displacement {60 60}
 check_placement

@@ -44,3 +44,29 @@ report_clock_checks $summary
 puts $summary "\nCells"
 report_cell_counts $summary $block
 close $summary
+
+# The worst paths of each clock on global-route parasitics, with slew, load and fanout, and where the
+# failing endpoints lie (by module), for the run's record
+set paths_file $::env(REPORTS_DIR)/5_1_paths.txt
+close [open $paths_file w]
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  set channel [open $paths_file a]
+  puts $channel "=== $name setup, slow corner"
+  close $channel
+  report_checks -path_group $name -corner [lindex $::corner_names 0] -group_path_count 3 -endpoint_path_count 1 \
+    -fields {slew cap fanout} -digits 1 -format full_clock_expanded >> $paths_file
+}
+set by_module [dict create]
+foreach path_end [find_timing_paths -path_delay max -corner [lindex $::corner_names 0] -group_path_count 100000 \
+                    -endpoint_path_count 1 -slack_max 0] {
+  set module [join [lrange [split [get_full_name [get_property $path_end endpoint]] /] 0 end-2] /]
+  regsub -all {\[[0-9]+\]} $module {[*]} module
+  dict incr by_module $module
+}
+set channel [open $paths_file a]
+puts $channel "=== failing setup endpoints by module, slow corner"
+foreach {module count} [lsort -stride 2 -index 1 -integer -decreasing $by_module] {
+  puts $channel [format "%6d %s" $count $module]
+}
+close $channel
