@@ -74,3 +74,6 @@ the earlier passes. The scan stitching in this pass still had the fault that ``s
 functional input pin then has the same first non-buffer driver as before the tree (283,639 pins
 compared; the unfixed stage changed four), the chains are the same, and each ``scan_out`` traces
 back to its chain's last flop. This pass was not taken to detailed routing.
+
+``runs/layout_groute.png`` shows this pass at global route (cells coloured by module, written by
+``scripts/layout_image.tcl``): the eight lane slices along the south edge now carry one pattern.

@@ -295,3 +295,36 @@ so every timing figure here is an estimate. Records of the runs are beside this 
      - not run
      - as cts_7
      - as cts_7
+   * - :doc:`route_4`
+     - ce8d130
+     - detailed route of the groute_7 database, two iterations at 12 threads
+     - not timed
+     - not timed
+     - not timed
+     - as groute_7
+     - 31 (global route)
+     - 12,034 after the second iteration (55,022 after the first), 1,507 in lane 0's slice
+     - as cts_7
+     - as cts_7
+   * - :doc:`signoff_2`
+     - ce8d130
+     - final database and SPEF of route_4; sign-off groups by ``--only``; the project's own checks
+     - see the record
+     - see the record
+     - see the record
+     - see the record
+     - 31 (global route)
+     - 12,034 (route_4)
+     - 146,361 standard cells
+     - not summed
+   * - :doc:`place_6`
+     - ce8d130
+     - scratch pass at 6 threads: lane template, SRAM clock buffers at the pin, repair margins; through global route
+     - +3.7 on global-route parasitics (insertion 370 ps mean, 413 largest, skew 69 ps)
+     - 0
+     - met: rx clocks +66 to +215, tx_clk +48.3
+     - core_clk -20.1 at FF (132 endpoints)
+     - 0
+     - not run
+     - 140,639 logic, 4,958 hold buffers, 422 balancing
+     - not summed

@@ -11,9 +11,11 @@ scrambled and handed to the PHY on `tx_clk`. The specification is in [doc/](doc/
 
 ![Design after detailed routing](runs/layout_route.png)
 
-The design after detailed routing (run `route_2`, cells coloured by module; fill, taps and wires not
-drawn): receive macros in the north-west, replay macros in the north-east, eight lane slices in lane
-order along the south edge. Written by `scripts/layout_image.tcl` from the final database.
+The design after detailed routing (run `route_4`, frozen RTL, cells coloured by module; fill, taps
+and wires not drawn): receive macros in the north-west, replay macros in the north-east, eight lane
+slices in lane order along the south edge. Written by `scripts/layout_image.tcl` from the final
+database. The flow now places every lane slice like the best one; `runs/layout_groute.png` shows
+that at global route (`place_6`).
 
 ## Targets and results
 
@@ -32,42 +34,57 @@ the detours and shorts of an unfinished route.
 | receive throughput (workload run) | at least 230 Gb/s | 238.3 Gb/s | signoff_1 bench (6f6f7af) |
 | lane pins to Ack/Nak decision | at most 24 core cycles | at most 31.6 cycles to the Ack DLLP at the pins, against 40 (24 plus 16 for the transmit path); the decision itself is not visible at the ports | test=skew at +-5300 ppm, 959688b |
 | skew run: 5,300 ppm and 5 ns of lane skew | every TLP delivered | passes at +5,300 and -5,300 ppm; 100 us at -5,300 ppm without partner elastic buffer over- or underflow | test=skew, 959688b |
-| cells | about 50,000 (estimate); sign-off ceiling 150,000 after synthesis | 133,588 after synthesis and 145,819 placed cells in the final database, taps and fill not counted (signoff_1, 6f6f7af); 134,402 after synthesis of the frozen RTL | signoff_1 (6f6f7af), synth_2 (ce8d130) |
+| cells | about 50,000 (estimate); sign-off ceiling 150,000 after synthesis | 134,402 after synthesis and 146,361 standard cells in the final database, taps and fill not counted | synth_2, signoff_2 (ce8d130) |
 | SRAMs | 14 | 2 x 256x128, 4 x 128x64, 8 x 64x64 | |
 | elastic FIFO depth | 8 to 16, at least 14 for 5 ns of skew | 16 | |
-| SLVT share | at most 35% | 24.1% of cells on the routed database (`make checks`) | signoff_1 (6f6f7af) |
+| SLVT share | at most 35% | 23.6% of cells on the routed database (`make checks`) | signoff_2 (ce8d130) |
 | outline | 2:1 at 54% starting utilization | 301.86 x 150.93 um core at 54%; 63.5% in the final database | signoff_1 |
-| lane slice density | at most 70% | 44.4 to 45.4% in the final database (`make checks`) | signoff_1 |
-| core_clk insertion delay | at most 350 ps | 355.5 ps mean, 411.4 ps largest at SS on routed parasitics (missed); 285.0 ps largest at FF | signoff_1 |
-| skew per domain | at most 80 ps | core_clk 83.2 ps at SS (missed) and 68.0 at FF; rx_clk 17 to 34, tx_clk 27.2, apb_clk 5.5 | signoff_1 |
-| Gray bus skew and delay at SS and FF | at most 150 ps and 500 ps | 144.2 and 333.6 ps at SS, 76.5 and 165.5 at FF, routed parasitics | signoff_1 |
+| lane slice density | at most 70% | 44.6 to 45.5% in the final database (`make checks`) | signoff_2 (ce8d130) |
+| core_clk insertion delay | at most 350 ps | 361.3 ps mean, 440.0 ps largest at SS on routed parasitics (missed), at lane 0's write pointer synchronizer; 314.3 ps largest at FF | signoff_2 (ce8d130) |
+| skew per domain | at most 80 ps | core_clk 105.0 ps at SS and 91.6 at FF (missed); rx_clk 18 to 27, tx_clk 24.1, apb_clk 3.7 | signoff_2 (ce8d130) |
+| Gray bus skew and delay at SS and FF | at most 150 ps and 500 ps | 364.8 and 503.8 ps at SS on lane 0's write pointer (missed; 155.0 and 154.2 ps skew on lane 0's read and lane 1's write pointer, the rest 70 to 147), 183.7 ps skew at FF; routed parasitics. signoff_1 passed (144.2 and 333.6) | signoff_2 (ce8d130) |
 | static IR drop | at most 3% per rail | VDD 12.37%, VSS 8.49% at TT with 180 mW (96 mW of it the macros' Liberty clock energy), worst over the receive macros | signoff_1 |
 | line and branch coverage | at least 90% each | 98.8% of lines, 98.0% of branches | signoff_1 (6f6f7af) |
 | mutants caught | 26 of 30 and 14 of 20 | 27 of 30 and 18 of 20 | signoff_1 (6f6f7af) |
-| no control output unknown after reset | none | none of 22 control bits unknown over 398 samples on the final netlist (`make reset-x`) | signoff_1 (6f6f7af) |
-| scan shift through every chain | every bit as expected | 33,078 bits on 32 chains as expected on the final netlist (`make scan-shift`) | signoff_1 (6f6f7af) |
+| no control output unknown after reset | none | none of 22 control bits unknown over 398 samples on the final netlist (`make reset-x`) | signoff_2 (ce8d130) |
+| scan shift through every chain | every bit as expected | 33,113 bits on 32 chains as expected on the final netlist (`make scan-shift`) | signoff_2 (ce8d130) |
 
 ## Status
 
 The RTL is frozen at commit ce8d130. The changes since 6f6f7af are the ones that sign-off's rtl
 comparison called for: state registers keep their binary code and merged copies are written once,
 so that every register of the RTL has its partner in the netlist ([runs/synth_2.rst](runs/synth_2.rst)).
-The comparison passes on the synthesized netlist of ce8d130; the routed database and every
-`signoff_1` figure predate it. Later RTL changes go through the review table and, once the design is
-signed off, through ECO patches. The design is not signed off.
+On the routed netlist of ce8d130 (`signoff_2`) the comparison fails only on the 31 registers that the
+scan stitching fault below changed. Later RTL changes go through the review table and, once the
+design is signed off, through ECO patches. The design is not signed off.
 
 The first full pass reached its verdict. `make signoff` ran from a clean checkout of fd6c3fe and
 reused every flow stage from the build folder, since the content of their inputs was unchanged. Its
 `signoff run` in both modes ended with `SIGNOFF FAIL`: 20 checks pass, rtl is open, and routing, drc,
 lvs, ir, slack, clocks and electrical fail ([runs/signoff_1.rst](runs/signoff_1.rst)). Every miss is
-listed in [signoff/pending](signoff/pending) with its figure.
+listed in [signoff/pending](signoff/pending) with its figure. Timing, hold, IR drop, coverage and
+mutant figures in the table above are still `signoff_1`'s, on the 6f6f7af netlist.
 
-A second full pass on the frozen RTL runs `make signoff` into an empty build folder, with the flow of
-the second physical pass, the M8 and M9 straps at 5.4 um instead of 21.6 um pitch, and the new `shift`
-constraints. Its tree and global route are recorded ([runs/cts_7.rst](runs/cts_7.rst),
-[runs/groute_7.rst](runs/groute_7.rst)): core_clk misses setup by 236 ps on global-route parasitics,
-at the lanes' FIFO read gates, and lane 0 is congested again. Its sign-off figures are not in yet, so
-the table above still shows `signoff_1`.
+The second pass, on the frozen RTL, ran `make signoff` into an empty build folder at commit 3f59b79
+through the final database: tree ([runs/cts_7.rst](runs/cts_7.rst)), global route
+([runs/groute_7.rst](runs/groute_7.rst)), two detailed-route iterations with 12,034 violations, 1,507 of
+them in lane 0's slice ([runs/route_4.rst](runs/route_4.rst)). The full `signoff run` takes over two
+hours, so sign-off groups ran by `--only` on that database ([runs/signoff_2.rst](runs/signoff_2.rst)).
+They found a fault in the flow: re-stitching the scan chains in clock-leaf order moved a repair
+buffer that also drove functional loads, so 32 registers' next states differ from synthesis (equiv
+and rtl fail). The stage now moves only the buffers that serve `scan_out` alone; a scratch run of
+the fixed stage leaves every functional pin on its driver. The own checks on that database: Gray
+bus skew on lane 0's write pointer 364.8 ps (limit 150), core_clk insertion 440 ps and skew 105 ps,
+all in lane 0's slice.
+
+The cause of lane 0's congestion and slow paths, in every pass so far, is now known: spread into its
+slice from a strung-out global placement, its cells were out of order (67,244 um of its own nets
+against 15,277 in lane 4). The flow now copies the placement of the lane with the shortest own nets
+into every slice, puts each SRAM clock buffer at the macro's pin, and keeps margins in the repair
+after the tree. A scratch pass of that flow on the frozen RTL, at 6 threads, met setup on every clock
+at global route (core_clk +3.7 ps, was -236.0) with no overflow (was 31), hold -20.1 ps at FF on 132
+endpoints ([runs/place_6.rst](runs/place_6.rst)). It has not been routed in detail; the committed
+flow at its own thread counts has not run past global placement.
 
 Closed:
 - Specification, interface, integration notes, verification plan and review table in doc/.
@@ -89,39 +106,33 @@ Closed:
   inputs.
 
 Open, in the order that closure takes them:
-- Detailed routing is not finished: 78,457 router markers and 20,185 shorts in the final database,
-  most in lane 0's slice and along the receive macros' east side, and with them the DRC and LVS
-  misses. Each lane's PIPE pins sat in 3 um at one end of its slice and its cells in a cluster at
-  close to 100% local density ([runs/groute_5.rst](runs/groute_5.rst)). A second physical pass on the
-  6f6f7af netlist places the PIPE pins evenly over their slices, spreads each lane's cells over its
-  slice and holds back more of M2 to M4: global routing has no overflow
-  ([runs/place_4.rst](runs/place_4.rst), [runs/cts_6.rst](runs/cts_6.rst),
-  [runs/groute_6.rst](runs/groute_6.rst)), and two detailed-route iterations leave 11,812
-  violations, spread over the die, against 89,774 in `route_2` ([runs/route_3.rst](runs/route_3.rst)).
-  Lane 0 then misses setup by 295 ps on global-route parasitics, since its cells keep the stretched
-  order of the first placement pass. That database was not taken further.
-- Static IR drop of 12.4% (VDD) and 8.5% (VSS) against 3%, worst over the receive macros. The M8 and
-  M9 straps now stand at 5.4 um pitch, four times as dense, and the feed points lie on every strap
-  under a bump's pad; no full run has judged that grid yet.
-- Setup at SS in lane 0 and lane 1 (-256.6 and -100.5 ps) and core_clk (-59.8 ps); hold at FF on
-  SRAM write data (-42.0 ps). The ECO round on the routed wires (`make eco`) is written and has not
-  run.
-- Hold in `shift` between domains and at `apb_prdata` (-220.9 ps in `signoff_1`). The `shift`
-  constraints now name the test clock once for each clock port and time each interface against its
-  own domain's registers, as `func` does, hold the resets released, and drop the hold check from one
-  domain into another domain's scan flop D pins, which the scan flops ignore while `scan_en` is high
-  (proof: `make check-scan-hold`). Early sign-off on the scan database passes sdc, constrained and
-  exceptions with them; no full run has judged them yet.
-- `test_mode` has no buffer tree in the routed database (3.4 ns of slew at the reset synchronizers);
-  the scan stage now builds one beside `scan_en`'s, and has not run in a full pass yet.
-- core_clk insertion (411.4 ps largest at SS against 350) and skew (83.2 ps against 80). The latest
-  leaves carry an SRAM clock pin. The tree stage now gives each SRAM clock pin a buffer of its own,
-  which took the latest sink 21 ps earlier in a scratch run ([runs/cts_6.rst](runs/cts_6.rst)); the
-  trunk is not written.
-- The rtl comparison failed on the routed database (5 registers differ, 7,865 unmatched). The frozen
-  RTL passes it on its synthesized netlist; it has not run on a routed netlist of that RTL. Taken
-  through placement with the current flow, the frozen RTL misses setup at placement by 50.1 ps on
-  one endpoint (`timer_due` in tx_dll, a path through four long-wire buffers), with every other clock met.
+- A routed database of the current flow. The lane template, the SRAM clock buffers at the pin, the
+  repair margins and the scan re-stitching fix have run together only in a scratch pass at 6 threads
+  through global route ([runs/place_6.rst](runs/place_6.rst)), and the fix of the scan re-stitching
+  in a scratch run of the tree stage. The next pass is `make signoff` into an empty build folder;
+  equiv and rtl should then pass (listed in signoff/pending until a run shows it).
+- Detailed routing is not finished: `route_4` leaves 12,034 violations after two iterations, 1,507
+  of them in lane 0's slice, 1,410 in the transmit logic above lanes 5 and 6 and 1,299 along the
+  receive macros' east side ([runs/route_4.rst](runs/route_4.rst)); DRC and LVS fail with them
+  (`signoff_1`). Detailed routing needed about 57 GB of memory at 12 threads with the 5.4 um M8 and M9
+  grid, about 10 GB of it in swap.
+- Static IR drop of 12.4% (VDD) and 8.5% (VSS) against 3% in `signoff_1`, worst over the receive
+  macros. The M8 and M9 straps now stand at 5.4 um pitch, four times as dense, with feed points on
+  every strap under a bump's pad; see [runs/signoff_2.rst](runs/signoff_2.rst) for what that run
+  measured.
+- Setup on routed parasitics: `signoff_1` missed in lanes 0 and 1 (-256.6 and -100.5 ps) and on
+  core_clk (-59.8 ps); `signoff_2` timed only `shift` at TT. The scratch pass met setup on every clock
+  at global route with 3.7 ps to spare, and detailed routing cost 20 to 60 ps in earlier passes.
+  Hold at FF: -42.0 ps on SRAM write data in `signoff_1`, -20.1 ps on 132 endpoints at global route
+  in the scratch pass. The ECO round on the routed wires (`make eco`) is written and has not run.
+- Hold in `shift`: with the new constraints, -17.9 ps at TT on 36 endpoints inside domains, in lane 0's
+  slice and the tx FIFO (`signoff_2`, was -187.5 ps on 696 endpoints between domains); SS and FF not
+  timed with them yet.
+- Gray bus skew on lane 0's write pointer (364.8 ps against 150), core_clk insertion (440 ps against
+  350) and skew (105 ps against 80), all in lane 0's congested slice (`signoff_2`). The trunk from the
+  west edge is not written; the SRAM clock pins now come 10 to 15 ps earlier after the tree.
+- `test_mode` buffer tree: built by the scan stage since the first pass; `signoff_2` did not run the
+  electrical check, so its slew on a routed database is not measured yet.
 - CI took 37.7 minutes on the last landing (aim 20).
 - Known weaknesses and what the bench does not test yet are listed in
   [doc/verification.rst](doc/verification.rst).
@@ -151,5 +162,7 @@ placement in the background beside the bench, mutants, unit benches and model te
 checkout the serial version took 26 minutes on this machine at commit 4151f7b; the parallel one took
 37.7 minutes (2,260 s) on the CI machine at commit fd6c3fe.
 
-Detailed routing needs about 45 GB of memory at 12 threads (runs/route_2.rst). On a machine of 47 GB
-add swap before `make route`.
+Detailed routing needs about 57 GB of memory at 12 threads with the 5.4 um M8 and M9 grid
+(runs/route_4.rst; 45 GB with the 21.6 um grid, runs/route_2.rst). On a machine of 47 GB add swap
+before `make route`. A full `signoff run` on the routed design times one mode and corner at a time,
+about 35 minutes each (runs/signoff_2.rst).
