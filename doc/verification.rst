@@ -213,8 +213,8 @@ Known weaknesses
   than in copies, because synthesis merges copies, and a constant table is read before its
   register, not after it (``a_start`` in ``tx_dll``). On the synthesized netlist of ce8d130 the comparison passes: every
   register has its partner, and 109 of 83,982 compare points, mostly the LCRC's XOR trees in
-  ``tx_dll``, rest on its random runs (runs/synth_2.rst). It has not run on a routed netlist of this
-  RTL.
+  ``tx_dll``, rest on its random runs (runs/synth_2.rst). On the routed netlist of ``route_4`` it
+  failed only on the 31 registers that the scan re-stitching fault changed (runs/signoff_2.rst).
 * In ``shift`` the one test clock is declared on each clock port under its own name
   (``test_core_clk``, ``test_rx_clk0`` and so on), with one waveform, so paths between domains are
   timed as within one clock. Hold is not checked from one domain into another domain's scan flop D
@@ -222,7 +222,13 @@ Known weaknesses
   that from the Liberty function of every SDFH cell (SE high makes the next state SI, whatever D is),
   and the scan shift simulation shows every chain shifting with ``scan_en`` high. Paths inside a
   domain and every scan path keep both checks. In the first full run (``signoff_1``) these paths
-  missed hold by up to 221 ps, since the flow repairs hold in ``func`` only.
+  missed hold by up to 221 ps, since the flow repairs hold in ``func`` only. With these constraints
+  ``signoff_2`` timed ``shift`` at TT only: -17.9 ps on 36 endpoints inside domains.
+* The scan shift simulation and the reset simulation do not compare the netlist's function with
+  synthesis. When the tree stage's scan re-stitching moved a repair buffer that also drove functional
+  loads, both passed on the routed netlist while sign-off's equiv and rtl found 32 registers changed
+  (runs/signoff_2.rst). The stage is fixed; a scratch trace of every functional input pin to its
+  first non-buffer driver checked the fix, and that trace is not one of the project's scripts.
 
 Project scripts
 ---------------
