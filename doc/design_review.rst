@@ -120,7 +120,9 @@ bench run is named by its plusargs. "Not tested" means that no run or script che
      - medium
      - Stock tree builder, M5 clock wires, BUFx12; a trunk only if insertion misses 350 ps.
      - ``cts_1`` and ``cts_2``: the stock builder gives 107 ps of skew and 405 ps of largest
-       insertion at SS on placement parasitics, so the trunk and a balancing pass are still due
+       insertion at SS on placement parasitics. With leaf balancing, ``cts_7`` had 62 ps of skew and
+       388 ps after repair; ``make checks`` on the routed ``signoff_2`` database gives 105 ps and
+       440 ps, at lane 0's congested slice, so the trunk is still due
    * - S1
      - A second blocked read at the park slot of ``tx_ingress`` holds the single ready low, so
        completions and posted writes wait and the link can deadlock.
