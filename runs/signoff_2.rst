@@ -93,16 +93,22 @@ such.
 Power and IR drop
 -----------------
 
-``power`` and ``ir`` did not finish inside the session in either run (the workload simulation of the
-final netlist was still being compiled for the second run when the session's landing time came), so
-the 5.4 um M8 and M9 grid has no drop figure yet. ``signoff_1``'s 12.4% and 8.5% stay in
-``signoff/pending``.
+``power`` and ``ir`` ran on their own (``--only power,ir --out build/signoff/ir2``) and ended in
+ERROR: the workload that sets the activity fails on this final netlist::
+
+    9833.000 ns BENCH ERROR receive throughput 0.0 Gb/s under 230
+    12883.000 ns BENCH ERROR 12 TLPs not delivered after 3000 ns (partner queue 4, fabric queue 0, ...)
+    BENCH FAIL (4 errors)
+
+No TLP reaches the fabric, which fits the scan fault above: lane 4's aligner reads another register
+than synthesis gave it. So the 5.4 um M8 and M9 grid has no drop figure yet; ``signoff_1``'s 12.4%
+and 8.5% stay in ``signoff/pending``, with rows for the two errors.
 
 Not run
 -------
 
 design, bench, coverage, mutants and gatesim (RTL and bench unchanged since ``signoff_1``, where they
-passed; gatesim on this final netlist would have shown the scan fault as well), drc and lvs (the
+passed; gatesim on this final netlist would fail as the workload did), drc and lvs (the
 unfinished route), frozen, rebuilt, levels, goals, faults and record; the hand-off views were not
 rebuilt. ``crossings``, ``macros``, ``grid``, ``routing``, ``corners``, ``parasitics``, ``clocks``,
 ``electrical``, ``sdc``, ``constrained`` and ``exceptions`` were in the ``--only`` list but had not

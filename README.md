@@ -118,8 +118,9 @@ Open, in the order that closure takes them:
   grid, about 10 GB of it in swap.
 - Static IR drop of 12.4% (VDD) and 8.5% (VSS) against 3% in `signoff_1`, worst over the receive
   macros. The M8 and M9 straps now stand at 5.4 um pitch, four times as dense, with feed points on
-  every strap under a bump's pad; see [runs/signoff_2.rst](runs/signoff_2.rst) for what that run
-  measured.
+  every strap under a bump's pad. `signoff_2` could not judge it: the workload behind the power
+  figure fails on that final netlist because of the scan fault (no TLP delivered), so power and ir
+  ended in error ([runs/signoff_2.rst](runs/signoff_2.rst)).
 - Setup on routed parasitics: `signoff_1` missed in lanes 0 and 1 (-256.6 and -100.5 ps) and on
   core_clk (-59.8 ps); `signoff_2` timed only `shift` at TT. The scratch pass met setup on every clock
   at global route with 3.7 ps to spare, and detailed routing cost 20 to 60 ps in earlier passes.
