@@ -72,7 +72,7 @@ them in lane 0's slice ([runs/route_4.rst](runs/route_4.rst)). The full `signoff
 hours, so sign-off groups ran by `--only` on that database ([runs/signoff_2.rst](runs/signoff_2.rst)).
 They found a fault in the flow: re-stitching the scan chains in clock-leaf order moved a repair
 buffer that also drove functional loads, so 32 registers' next states differ from synthesis (equiv
-and rtl fail). The stage now moves only the buffers that serve `scan_out` alone; a scratch run of
+and rtl fail) and the workload delivers no TLP on that netlist (power and ir end in error). The stage now moves only the buffers that serve `scan_out` alone; a scratch run of
 the fixed stage leaves every functional pin on its driver. The own checks on that database: Gray
 bus skew on lane 0's write pointer 364.8 ps (limit 150), core_clk insertion 440 ps and skew 105 ps,
 all in lane 0's slice.
