@@ -77,3 +77,9 @@ back to its chain's last flop. This pass was not taken to detailed routing.
 
 ``runs/layout_groute.png`` shows this pass at global route (cells coloured by module, written by
 ``scripts/layout_image.tcl``): the eight lane slices along the south edge now carry one pattern.
+
+The committed flow (commit 6689e30, 8 threads) then ran ``make place`` in the main build folder: its
+``3_place.odb`` is byte for byte the one of this pass, so the placement figures above are the
+committed flow's. ``make early`` on it ended ``SIGNOFF PARTIAL`` with sdc, constrained, exceptions and
+the tap rule passing. The stages from the scan chains on ran at 6 threads here and may differ a little
+at the committed counts.

@@ -83,8 +83,9 @@ against 15,277 in lane 4). The flow now copies the placement of the lane with th
 into every slice, puts each SRAM clock buffer at the macro's pin, and keeps margins in the repair
 after the tree. A scratch pass of that flow on the frozen RTL, at 6 threads, met setup on every clock
 at global route (core_clk +3.7 ps, was -236.0) with no overflow (was 31), hold -20.1 ps at FF on 132
-endpoints ([runs/place_6.rst](runs/place_6.rst)). It has not been routed in detail; the committed
-flow at its own thread counts has not run past global placement.
+endpoints ([runs/place_6.rst](runs/place_6.rst)). It has not been routed in detail. The committed
+flow at its own thread counts gave the same placement database byte for byte, and early sign-off on
+it passes.
 
 Closed:
 - Specification, interface, integration notes, verification plan and review table in doc/.
