@@ -92,19 +92,22 @@ Closed:
 - Murphi models of Ack/Nak replay and of the receive pipeline (`make model`), with their findings in
   [model/FINDINGS.rst](model/FINDINGS.rst), and a Python reference model with its tests.
 - RTL of every unit at full size with all 14 macros, and a self-checking top-level bench of 12 runs
-  with a link partner model. All runs pass on the RTL and on the synthesized and final netlists
-  (gatesim 24 of 24), and the bench catches 27 of 30 mutants and 18 of 20 control mutants. Coverage
-  and mutants run in CI.
+  with a link partner model. All runs pass on the RTL and, in `signoff_1`, on the synthesized and
+  final netlists of 6f6f7af (gatesim 24 of 24); the bench catches 27 of 30 mutants and 18 of 20
+  control mutants. Coverage and mutants run in CI. The workload fails on the `route_4` final netlist
+  of the frozen RTL, through the scan fault described above.
 - Constraints for `func` and `shift`, and the flow from synthesis to GDS: placement in three global
-  passes, scan stitching, the clock tree with leaf balancing, timing repair at SS and FF, global and
+  passes with every lane slice placed like the best lane, scan stitching, the clock tree with leaf
+  balancing, timing repair at SS and FF with margins, global and
   detailed routing, the final database, GDS, SPEF and the hand-off views (`make views`), with a
   database after every stage.
-- The full sign-off run in both modes, with lock, design, bench, coverage, mutants, gatesim, size,
-  equiv, structure, crossings, placement, macros, grid, power, parasitics, corners, sdc, constrained,
-  exceptions and goals passing.
-- The project's own checks on the routed database: Gray buses, SLVT share and slice density pass;
-  core_clk insertion and skew miss (listed in signoff/pending). Each check is seen to fail on its bad
-  inputs.
+- The full sign-off run in both modes (`signoff_1`), with lock, design, bench, coverage, mutants,
+  gatesim, size, equiv, structure, crossings, placement, macros, grid, power, parasitics, corners,
+  sdc, constrained, exceptions and goals passing.
+- The project's own checks on the routed database (`signoff_2`): SLVT share, slice density, the
+  scan-cell proof, the reset simulation and the scan shift simulation pass; Gray bus skew, core_clk
+  insertion and skew miss (listed in signoff/pending). Each check is seen to fail on its bad inputs
+  (`signoff_1`).
 
 Open, in the order that closure takes them:
 - A routed database of the current flow. The lane template, the SRAM clock buffers at the pin, the
