@@ -87,9 +87,10 @@ export ROUTING_LAYER_ADJUSTMENTS = M2 0.45 M3 0.35 M4 0.20 M5 0.10 M6 0.10 M7 0.
 
 # Detailed routing: iterations in one pass (the tool's default is 64). On the spread lanes two
 # iterations left 54,457 and then 11,812 violations, about an hour each at 12 threads (runs/route_3.rst).
-# Two, not three: a full pass from an empty build folder then ends, sign-off run included, in about
-# five hours, which one working session holds; the third iteration would add about 45 minutes and
-# leave the route unfinished all the same.
+# Two, not three, to save time: two iterations took 1 h 47 min (runs/route_4.rst), and a third would add
+# about 45 minutes and leave the route unfinished all the same. The flow to the final database then
+# takes about four hours from an empty build folder; the full sign-off run takes about four more
+# (runs/signoff_2.rst).
 export DETAIL_ROUTE_ITERATIONS = 2
 
 # ECO round on the routed database (flow/eco.tcl): hold margin on extracted parasitics

@@ -98,9 +98,8 @@ Closed:
   of the frozen RTL, through the scan fault described above.
 - Constraints for `func` and `shift`, and the flow from synthesis to GDS: placement in three global
   passes with every lane slice placed like the best lane, scan stitching, the clock tree with leaf
-  balancing, timing repair at SS and FF with margins, global and
-  detailed routing, the final database, GDS, SPEF and the hand-off views (`make views`), with a
-  database after every stage.
+  balancing, timing repair at SS and FF with margins, global and detailed routing, the final
+  database, GDS, SPEF and the hand-off views (`make views`), with a database after every stage.
 - The full sign-off run in both modes (`signoff_1`), with lock, design, bench, coverage, mutants,
   gatesim, size, equiv, structure, crossings, placement, macros, grid, power, parasitics, corners,
   sdc, constrained, exceptions and goals passing.
