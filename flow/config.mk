@@ -89,8 +89,8 @@ export ROUTING_LAYER_ADJUSTMENTS = M2 0.45 M3 0.35 M4 0.20 M5 0.10 M6 0.10 M7 0.
 # iterations left 54,457 and then 11,812 violations, about an hour each at 12 threads (runs/route_3.rst).
 # Two, not three, to save time: two iterations took 1 h 47 min (runs/route_4.rst), and a third would add
 # about 45 minutes and leave the route unfinished all the same. The flow to the final database then
-# takes about four hours from an empty build folder; the full sign-off run takes about four more
-# (runs/signoff_2.rst).
+# takes about four hours from an empty build folder, and the full sign-off run 2.6 hours or more
+# (runs/signoff_1.rst, runs/signoff_2.rst).
 export DETAIL_ROUTE_ITERATIONS = 2
 
 # ECO round on the routed database (flow/eco.tcl): hold margin on extracted parasitics

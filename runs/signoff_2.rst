@@ -73,8 +73,10 @@ The Gray and clock misses sit in lane 0's slice, the one congested and out of or
 Timing
 ------
 
-``signoff run`` times one mode and corner at a time, about 35 minutes each at this size. Of the six,
-only ``shift`` at TT finished inside the session (``timing/shift/TT/sta.tsv``, routed parasitics,
+Of the six timing runs, only ``shift`` at TT had written its reports inside the session, 9 minutes
+after it started; it then went on writing its table of every endpoint for over an hour, and the
+other five had not started 70 minutes into the run (``signoff_1``'s whole run took 2.6 hours at 10
+jobs). Its figures (``timing/shift/TT/sta.tsv``, routed parasitics,
 typical-only macro views, so an estimate):
 
 * setup: worst +6,227 ps;
@@ -119,7 +121,7 @@ What the next pass should do first
 
 1. ``make signoff`` with the current flow: lane template, SRAM clock buffers at the pin, repair
    margins and the scan fix, which met setup at global route in the scratch pass ``place_6``.
-2. Give ``signoff run`` the session it needs (six timing runs of about 35 minutes each, plus power and
-   IR), or start it on the final database as soon as that exists.
+2. Give ``signoff run`` the time it needs (2.6 hours in ``signoff_1``, longer here), and start it on
+   the final database as soon as that exists.
 3. Hold at FF after global route (-20.1 ps in ``place_6``): the ECO round.
 4. The core_clk trunk for the insertion limit.

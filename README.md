@@ -168,5 +168,5 @@ checkout the serial version took 26 minutes on this machine at commit 4151f7b; t
 
 Detailed routing needs about 57 GB of memory at 12 threads with the 5.4 um M8 and M9 grid
 (runs/route_4.rst; 45 GB with the 21.6 um grid, runs/route_2.rst). On a machine of 47 GB add swap
-before `make route`. A full `signoff run` on the routed design times one mode and corner at a time,
-about 35 minutes each (runs/signoff_2.rst).
+before `make route`. The full `signoff run` on the routed design took 2.6 hours in
+`signoff_1`; in `signoff_2` its timing of `shift` at TT alone ran over an hour (runs/signoff_2.rst).
