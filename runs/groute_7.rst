@@ -75,7 +75,7 @@ Every one of these has a weak cell on a net of 20 to 40 fF. The repair after the
 netlist on placement parasitics with slack to spare, so it leaves them alone; on global-route
 parasitics they cost 150 to 250 ps.
 
-Lane 0's slice: at placement (this session's rebuild of ``place_5``), 1,723 nets whose bounding box
+Lane 0's slice: at placement (the rebuild of ``place_5`` at commit 3f59b79), 1,723 nets whose bounding box
 lies in the lane band cross the vertical line through x = 24 um, against 462 to 915 at the busiest line
 of each other slice. 774 of them are lane 0's aligner nets and 643 its FIFO nets (lane 1: 439 and 294;
 lane 3: 127 and 192). The sum of the half-perimeters of the nets inside one lane is 67,244 um for lane

@@ -3,7 +3,7 @@ Scratch pass: lane template, SRAM clock buffers at the pin, repair margins
 
 A scratch pass on the frozen RTL (ce8d130), in a second work tree at 6 threads per stage (the
 committed flow runs 8, and 12 for routing, so its own figures will differ a little). It starts from
-this session's synthesis and floorplan (the ``groute_7`` flow at commit 3f59b79) and changes three
+the synthesis and floorplan of the ``signoff_2`` rebuild (the ``groute_7`` flow at commit 3f59b79) and changes three
 things, each for a cause read in ``groute_7``:
 
 1. **Lane template** (``flow/lane_template.tcl``, called at the end of global placement). The eight
@@ -70,7 +70,7 @@ core_clk insertion (413 ps against 350) and skew (69 ps, under 80 here, 105 ps o
 in ``signoff_2``); setup with only 3.7 ps to spare before detailed routing, which cost 20 to 60 ps in
 the earlier passes. The scan stitching in this pass still had the fault that ``signoff_2`` found
 (a repair buffer shared with functional loads moved with a chain's end). Its fix in
-``flow/clock_tree.tcl`` was run on this session's ``4_1_scan`` database at 6 threads: every
+``flow/clock_tree.tcl`` was run on the ``4_1_scan`` database of that rebuild at 6 threads: every
 functional input pin then has the same first non-buffer driver as before the tree (283,639 pins
 compared; the unfixed stage changed four), the chains are the same, and each ``scan_out`` traces
 back to its chain's last flop. This pass was not taken to detailed routing.

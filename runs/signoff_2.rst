@@ -5,7 +5,7 @@ Second sign-off pass: the frozen RTL, sign-off groups on the route_4 database
 (``place_5``), the tree (``cts_7``), global route (``groute_7``) and two detailed-route iterations
 (``route_4``) rebuilt every stage, with the same figures as the records of the first attempt wherever
 both exist. The make was stopped once ``6_final`` was written, because the full ``signoff run`` took
-2.6 hours in ``signoff_1`` and would not have ended inside this working session; the views were not
+2.6 hours in ``signoff_1`` and would not have ended in the time available; the views were not
 rebuilt. ``make gds spef`` then ran, and ``signoff run`` ran these groups alone (``--only``, verdict
 ``SIGNOFF PARTIAL`` at best)::
 
@@ -73,7 +73,7 @@ The Gray and clock misses sit in lane 0's slice, the one congested and out of or
 Timing
 ------
 
-Of the six timing runs, only ``shift`` at TT had written its reports inside the session, 9 minutes
+Of the six timing runs, only ``shift`` at TT had written its reports before the run was stopped, 9 minutes
 after it started; it then went on writing its table of every endpoint for over an hour, and the
 other five had not started 70 minutes into the run (``signoff_1``'s whole run took 2.6 hours at 10
 jobs). Its figures (``timing/shift/TT/sta.tsv``, routed parasitics,
