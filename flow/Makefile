@@ -103,17 +103,16 @@ $(eval $(call stage,4_2_cts,$(RESULTS)/4_1_scan.odb,clock_tree.tcl clock_trunk.t
 $(eval $(call stage,4_3_cts_repair,$(RESULTS)/4_2_cts.odb,cts_repair.tcl clock_report.tcl lane_slices.tcl clock_balance.tcl,$(BOTH_CORNERS)))
 $(eval $(call stage,5_1_global_route,$(RESULTS)/4_3_cts_repair.odb,global_route.tcl clock_report.tcl lane_slices.tcl,$(BOTH_CORNERS)))
 $(eval $(call stage,5_2_route,$(RESULTS)/5_1_global_route.odb,detail_route.tcl))
-$(eval $(call stage,6_final,$(RESULTS)/5_2_route.odb,final.tcl clock_report.tcl))
-
-# ECO round on the routed database (repair on extracted parasitics, then incremental routing). It is a
-# stage of its own beside the chain and not yet an input of 6_final.
+# ECO round on the routed database (repair on extracted parasitics, then incremental routing), the
+# input of the final stage
 $(eval $(call stage,5_3_eco,$(RESULTS)/5_2_route.odb,eco.tcl clock_report.tcl lane_slices.tcl,$(BOTH_CORNERS)))
-$(RESULTS)/5_3_eco.odb: private override NUM_CORES = 6
+$(eval $(call stage,6_final,$(RESULTS)/5_3_eco.odb,final.tcl clock_report.tcl))
 
 # Pin access (in global routing) and detailed routing are most of the run time, so they take twelve
 # of the fifteen cores
 $(RESULTS)/5_1_global_route.odb: private override NUM_CORES = 12
 $(RESULTS)/5_2_route.odb: private override NUM_CORES = 12
+$(RESULTS)/5_3_eco.odb: private override NUM_CORES = 12
 
 # Chains, domains and lengths on the stitched database
 check-scan: $(RESULTS)/4_1_scan.odb

@@ -55,6 +55,16 @@ export LANE_SLICE_DENSITY_MAX   = 0.70
 
 # Placement
 export PLACE_DENSITY = 0.70
+# One free site (0.054 um) left of every cell, in global placement and in every legalization. After two
+# detailed-route iterations route_5 left 11.7 violations per 5 um bin where the cells bring 16 to 20
+# signal pins per um2 and 29.6 at 20 to 24, against 4.2 at 12 to 16, and 8,795 of its 12,737 in bins of
+# 16 to 24 pins per um2 whose cells fill only 0.5 to 0.66 of the area (runs/route_7.rst): abutting
+# complex gates (OA22, OA211, AO22, AND4) leave the router no room between their pins on M1 and M2.
+export CELL_PAD_SITES = 1
+# Cells without a partner in the lane template are spread so that no bin of this size holds more than
+# this share of cells (flow/lane_template.tcl)
+export LANE_ORPHAN_BIN_UM  = 2.16
+export LANE_ORPHAN_DENSITY = 0.60
 
 # Scan: one chain per lane domain, one each for tx_clk and apb_clk, and the rest of the 32 ports
 # for core_clk, whose 20,260 scan flops then make chains of about 920
@@ -103,13 +113,12 @@ export CLOCK_BALANCE_CELL      = BUFx4_ASAP7_75t_SL
 # M7, with overflow only in lane 0's slice (runs/groute_5.rst).
 export ROUTING_LAYER_ADJUSTMENTS = M2 0.45 M3 0.35 M4 0.20 M5 0.10 M6 0.10 M7 0.05
 
-# Detailed routing: iterations in one pass (the tool's default is 64). On the spread lanes two
-# iterations left 54,457 and then 11,812 violations, about an hour each at 12 threads (runs/route_3.rst).
-# Two, not three, to save time: two iterations took 1 h 47 min (runs/route_4.rst), and a third would add
-# about 45 minutes and leave the route unfinished all the same. The flow to the final database then
-# takes about four hours from an empty build folder, and the full sign-off run 2.6 hours or more
-# (runs/signoff_1.rst, runs/signoff_2.rst).
-export DETAIL_ROUTE_ITERATIONS = 2
+# Detailed routing: iterations in one pass (the tool's default is 64). Two iterations left 54,330 and
+# then 12,737 violations in 1 h 40 min at 12 threads on route_5 (runs/route_5.rst); the third is
+# bought with the fewer violations that the padding and the spread lane cells should leave.
+export DETAIL_ROUTE_ITERATIONS = 3
 
-# ECO round on the routed database (flow/eco.tcl): hold margin on extracted parasitics
+# ECO round on the routed database (flow/eco.tcl): hold margin on extracted parasitics, and the
+# router's iterations, which also go on with the violations that the routing stage left
 export ECO_HOLD_MARGIN_PS = 5
+export ECO_ROUTE_ITERATIONS = 3

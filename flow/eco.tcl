@@ -1,7 +1,8 @@
 # ECO on the routed database: timing repair on extracted parasitics, then the touched nets are routed again.
-# One round: extraction of the routed wires, fill removed, setup and hold repair, legalization of the new
-# and resized cells only, the wires of every net whose pins moved or changed destroyed, incremental global
-# routing, detailed routing, fill again.
+# One round: extraction of the routed wires, setup and hold repair, legalization of the new and resized
+# cells only, the wires of every net whose pins moved or changed destroyed, incremental global routing,
+# access points for the new cells, and detailed routing. The router works from the routed wires, so its
+# iterations also go on repairing the violations that the routing stage left. Fill is the final stage's.
 source $::env(REPO_DIR)/flow/load.tcl
 source $::env(REPO_DIR)/flow/clock_report.tcl
 source $::env(REPO_DIR)/flow/lane_slices.tcl
@@ -9,7 +10,9 @@ source $::env(REPO_DIR)/flow/lane_slices.tcl
 set ::clock_tree_built 1
 read_sdc $::env(REPO_DIR)/constraints/func.sdc
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 $::env(ROUTING_LAYER_ADJUSTMENT)
+foreach {layer adjustment} $::env(ROUTING_LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 
 # Parasitics of the routed wires. The platform has one set of extraction rules, read into both corners.
 set spef $::env(RESULTS_DIR)/5_3_eco_input.spef
@@ -21,9 +24,6 @@ foreach corner $::corner_names { read_spef -corner $corner $spef }
 set summary [open $::env(REPORTS_DIR)/5_3_eco.txt w]
 puts $summary "Slack on the routed database before the ECO, extracted parasitics"
 report_clock_checks $summary
-
-# Fill and decap come out first, and go back in after the edits
-remove_fillers
 
 # Where every cell stands before the edits, so that only what moved or changed is routed again
 set before {}
@@ -37,6 +37,8 @@ set delay_cells [get_lib_cells {*/HB?xp67_ASAP7_75t_R}]
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS)
 set_dont_use $delay_cells
+puts $summary "\nSlack after the repair, before the new wires: routed parasitics on untouched nets, estimates on the rest"
+report_clock_checks $summary
 
 # Cells that were there before keep their place; the new and resized ones are legalized around them
 set locked {}
@@ -77,14 +79,10 @@ puts $summary "\n$changed new, moved or resized cells; wires of $destroyed nets 
 
 global_route -end_incremental -allow_congestion -verbose \
   -congestion_report_file $::env(REPORTS_DIR)/5_3_congestion.rpt
-set fill_cells {}
-foreach vt {R L SL} {
-  foreach kind {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} { lappend fill_cells ${kind}_ASAP7_75t_$vt }
-}
-filler_placement $fill_cells
-check_placement
-global_connect
-detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt -drc_report_iter_step 5 -verbose 1
+# Access points for the new and moved cells (the routing stage's are stored in the database)
+pin_access
+detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt -no_pin_access \
+  -droute_end_iter [expr {$::env(ECO_ROUTE_ITERATIONS) - 1}] -drc_report_iter_step 1 -verbose 1
 write_db $::env(OUTPUT)
 
 puts $summary "\nCells"

@@ -13,6 +13,8 @@ set fill_cells {}
 foreach vt {R L SL} {
   lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
 }
+# Fill takes the free sites that the padding kept beside each cell, so the padding is lifted first
+set_placement_padding -global -left 0 -right 0
 filler_placement $fill_cells
 global_connect
 check_placement

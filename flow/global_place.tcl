@@ -27,14 +27,14 @@ set core [$block getCoreArea]
 set band [odb::dbBlockage_create $block [$core xMin] [$core yMin] [$core xMax] $band_top]
 
 set_routing_layers -signal M2-M7 -clock M4-M7
-global_placement -skip_io -density $::env(PLACE_DENSITY)
+global_placement -skip_io -density $::env(PLACE_DENSITY) -pad_left $::env(CELL_PAD_SITES) -pad_right 0
 
 source $::env(REPO_DIR)/flow/pin_constraints.tcl
 place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 1 -min_distance_in_tracks
 
 # Placement is not timing-driven: its virtual repair walks every pin of the design, about 12,000
 # pins in four minutes at this size
-global_placement -density $::env(PLACE_DENSITY)
+global_placement -density $::env(PLACE_DENSITY) -pad_left $::env(CELL_PAD_SITES) -pad_right 0
 
 # Lane regions back, each lane's cells scaled from where they were placed into their slice
 odb::dbBlockage_destroy $band
@@ -117,7 +117,7 @@ foreach row [$block getRows] {
   }
 }
 puts "third pass: [llength $held] lane cells held, [llength $gaps] band gaps blocked"
-global_placement -density $::env(PLACE_DENSITY)
+global_placement -density $::env(PLACE_DENSITY) -pad_left $::env(CELL_PAD_SITES) -pad_right 0
 foreach gap $gaps { odb::dbBlockage_destroy $gap }
 foreach entry $saved {
   lassign $entry name x0 y0 x1 y1 members
@@ -192,8 +192,18 @@ foreach region [$block getRegions] {
 # copy starts from the shortest of them: on the 7d5bf42 placement the first copy (lane 5, 34.3 mm of
 # own nets) left lanes at 25.5 to 34.3 mm, and the second (lane 7) took every other lane to 23.6 to
 # 24.3 mm and the legalized HPWL from 1,038.8 to 980.9 mm.
-copy_lane_template $block
-copy_lane_template $block
+# Lanes 0 and 7 are synthesized unlike the other six, so a template taken from either leaves about
+# 1,350 of each other lane's 3,200 cells without a partner, where one of lanes 1 to 6 leaves about 290
+# (route_6 took lane 0 for its second copy, since its orphans, piled at the mean of their nets, made its
+# own nets look short). The second copy therefore takes its template among the lanes that the first
+# left with at most twice the fewest orphans.
+set orphans [copy_lane_template $block]
+set fewest 1e9
+dict for {lane count} $orphans { if {$count > 0} { set fewest [expr {min($fewest, $count)}] } }
+set eligible {}
+dict for {lane count} $orphans { if {$count <= 2 * $fewest} { lappend eligible $lane } }
+puts "lane template: the second copy takes its template among lanes [lsort -integer $eligible]"
+copy_lane_template $block $eligible
 place_gray_groups $block
 
 detailed_placement -max_displacement {60 60}

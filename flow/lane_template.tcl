@@ -10,7 +10,8 @@
 # on its pins, the lane number taken out of every name) takes the partner's position, moved by the
 # distance between the slices. The lanes are synthesized one by one, so some cells have no partner
 # (about 290 a lane, and 1,360 in lanes 0 and 7): each goes to the mean position of the cells that it
-# connects to, in three rounds. Legalization follows in the caller.
+# connects to, in three rounds, and then to the nearest bin with room (spread_lane_orphans).
+# Legalization follows in the caller.
 
 # Lane number of each lane cell, and its name with the lane taken out
 proc lane_cell_key {name lane} {
@@ -63,7 +64,71 @@ proc lane_cell_signature {inst lane} {
   return [list [[$inst getMaster] getName] {*}[lsort $pins]]
 }
 
-proc copy_lane_template {block} {
+# Cells without a partner are spread over bins of LANE_ORPHAN_BIN_UM so that no bin passes
+# LANE_ORPHAN_DENSITY with the copied cells counted. Left at the mean of their nets, the 1,350 cells a
+# lane that the second copy of route_6 found without a partner piled up to 0.86 to 0.99 of a 5 um bin in
+# every slice, and on route_5 the three lane bins above 0.9 held 1,141 of the router's 12,737
+# violations (runs/route_7.rst).
+proc spread_lane_orphans {block orphans placed x0 y0 x1 y1} {
+  set dbu [$block getDbUnitsPerMicron]
+  set bin [expr {round($::env(LANE_ORPHAN_BIN_UM) * $dbu)}]
+  set columns [expr {max(1, ($x1 - $x0) / $bin)}]
+  set rows [expr {max(1, ($y1 - $y0) / $bin)}]
+  set capacity [expr {$::env(LANE_ORPHAN_DENSITY) * double($bin) * $bin}]
+  set fill [dict create]
+  foreach inst $placed {
+    lassign [$inst getLocation] x y
+    set master [$inst getMaster]
+    set key [list [expr {min($columns - 1, ($x - $x0) / $bin)}] [expr {min($rows - 1, ($y - $y0) / $bin)}]]
+    dict incr fill $key [expr {[$master getWidth] * [$master getHeight]}]
+  }
+  set moved 0
+  # Largest cells first, so that the small ones fill what is left
+  set order {}
+  foreach inst $orphans {
+    set master [$inst getMaster]
+    lappend order [list $inst [expr {[$master getWidth] * [$master getHeight]}]]
+  }
+  foreach entry [lsort -real -decreasing -index 1 $order] {
+    lassign $entry inst area
+    lassign [$inst getLocation] x y
+    set col [expr {min($columns - 1, max(0, ($x - $x0) / $bin))}]
+    set row [expr {min($rows - 1, max(0, ($y - $y0) / $bin))}]
+    # Nearest bin with room, searched in growing squares around the cell's own bin
+    set best {}
+    for {set ring 0} {$ring <= max($columns, $rows) && $best eq {}} {incr ring} {
+      set best_distance 1e18
+      for {set c [expr {$col - $ring}]} {$c <= $col + $ring} {incr c} {
+        for {set r [expr {$row - $ring}]} {$r <= $row + $ring} {incr r} {
+          if {$c < 0 || $r < 0 || $c >= $columns || $r >= $rows} continue
+          if {max(abs($c - $col), abs($r - $row)) != $ring} continue
+          set used [expr {[dict exists $fill [list $c $r]] ? [dict get $fill [list $c $r]] : 0}]
+          if {$used + $area > $capacity} continue
+          set distance [expr {($c - $col) ** 2 + ($r - $row) ** 2}]
+          if {$distance < $best_distance} { set best_distance $distance; set best [list $c $r] }
+        }
+      }
+    }
+    if {$best eq {}} continue
+    lassign $best c r
+    dict incr fill $best [expr {round($area)}]
+    if {$c != $col || $r != $row} {
+      set master [$inst getMaster]
+      # Inside the new bin at the same offset as in the old one
+      set nx [expr {$x0 + $c * $bin + ($x - $x0 - $col * $bin)}]
+      set ny [expr {$y0 + $r * $bin + ($y - $y0 - $row * $bin)}]
+      set nx [expr {max($x0, min($x1 - [$master getWidth], $nx))}]
+      set ny [expr {max($y0, min($y1 - [$master getHeight], $ny))}]
+      $inst setLocation $nx $ny
+      incr moved
+    }
+  }
+  return $moved
+}
+
+# Copies the template into every other slice and returns each lane's number of cells without a
+# partner. With eligible given, only those lanes may serve as the template.
+proc copy_lane_template {block {eligible {}}} {
   set slices {}
   set lane_of [dict create]
   set members [dict create]
@@ -82,6 +147,7 @@ proc copy_lane_template {block} {
   set template {}
   dict for {lane length} $lengths {
     puts [format "lane template: lane %d, own nets %.0f um" $lane $length]
+    if {$eligible ne {} && $lane ni $eligible} continue
     if {$template eq {} || $length < [dict get $lengths $template]} { set template $lane }
   }
   puts "lane template: lane $template serves as the template"
@@ -101,6 +167,7 @@ proc copy_lane_template {block} {
 
   set copied 0
   set unmatched 0
+  set orphan_count [dict create $template 0]
   dict for {lane insts} $members {
     if {$lane == $template} continue
     lassign [dict get $slices $lane] x0 y0 x1 y1
@@ -120,6 +187,10 @@ proc copy_lane_template {block} {
         lappend orphans $inst
       }
     }
+    set is_orphan [dict create]
+    foreach inst $orphans { dict set is_orphan $inst 1 }
+    set partnered {}
+    foreach inst $insts { if {![dict exists $is_orphan $inst]} { lappend partnered $inst } }
     # A cell without a partner goes to the mean position of the cells that it connects to, in three
     # rounds, since orphans also connect to orphans
     for {set round 0} {$round < 3} {incr round} {
@@ -143,10 +214,13 @@ proc copy_lane_template {block} {
       }
     }
     }
+    set moved [spread_lane_orphans $block $orphans $partnered $x0 $y0 $x1 $y1]
     incr unmatched [llength $orphans]
-    puts "lane template: lane $lane, [llength $orphans] cells without a partner"
+    dict set orphan_count $lane [llength $orphans]
+    puts "lane template: lane $lane, [llength $orphans] cells without a partner, $moved moved to a bin with room"
   }
   puts "lane template: $copied cells placed as their partners in lane $template, $unmatched by their nets"
   set after [lane_wire_length $block $lane_of]
   dict for {lane length} $after { puts [format "lane template: lane %d, own nets now %.0f um" $lane $length] }
+  return $orphan_count
 }

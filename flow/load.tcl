@@ -43,3 +43,5 @@ source $platform_dir/setRC.tcl
 set_dont_use $::env(DONT_USE)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+# One free site to the left of every cell in each legalization (CELL_PAD_SITES, flow/config.mk)
+set_placement_padding -global -left $::env(CELL_PAD_SITES) -right 0
