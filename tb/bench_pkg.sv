@@ -39,6 +39,8 @@ package bench_pkg;
     int skp_len;
     int markers;
     int marker_id [8];
+    int marker_seq [8];
+    int marker_copy [8];
     int marker_pos [8];
     int pause_pos;
     int pause_cycles;
@@ -77,7 +79,23 @@ package bench_pkg;
   real word_time [1024];
   real marker_time [int];
 
+  // Every TLP copy at the lane pins, kept only for checkers bound inside the design. The arrival is the
+  // falling rx_clk edge at which the first word that carries a bit of the copy's LCRC DW is driven on
+  // any lane.
+  typedef struct {
+    int seq;
+    real arrival;
+  } pin_record_t;
+
+  bit pin_records_on = 0;
+  pin_record_t tlp_pins [$];
+
+  // triggered before the verdict, so that bound checkers can still fail the run
+  event run_closing;
+
   // partner elastic buffer in bits
+  localparam int EB_TARGET = 256;
+  localparam int EB_CAPACITY = 512;
   longint eb_fill_min = 1 << 30;
   longint eb_fill_max = -(1 << 30);
   int eb_removed = 0;
@@ -160,6 +178,8 @@ package bench_pkg;
   int ack_latency_over = 0;
   real ack_latency_limit = 40.0;
   int dut_sent_tlps = 0;
+  int partner_tlps_sent = 0;
+  int partner_copies_sent = 0;
   int nullified_sent = 0;
   int cut_packets = 0;
 

@@ -7,10 +7,6 @@ module partner_lanes_rx (
 );
   import bench_pkg::*;
 
-  // elastic buffer target and capacity in bits
-  localparam int EB_TARGET = 256;
-  localparam int EB_CAPACITY = 512;
-
   typedef struct {
     int kind;
     logic [127:0] symbols;

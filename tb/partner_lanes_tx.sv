@@ -18,9 +18,12 @@ module partner_lanes_tx (
     int lane;
     longint bit_index;
     int id;
+    int seq;
+    int copy;
   } marker_t;
 
   marker_t markers [$];
+  int copy_lanes [int];
   bit feeding = 0;
   longint pause_bit [8];
   int pause_cycles [8];
@@ -93,12 +96,13 @@ module partner_lanes_tx (
         lane_bad_headers[k]--;
       end
 
-      // last DW of a TLP: time of the first lane pin that carries it
+      // last DW of a TLP: the first word on any lane that carries a bit of it
       for (int m = 0; m < block.markers; m++) begin
         int position;
         position = block.marker_pos[m];
         if (k >= position % 8 && k < position % 8 + 4) begin
-          markers.push_back('{k, lane_pushed[k] + 2 + 8 * (position / 8) + 7, block.marker_id[m]});
+          markers.push_back('{k, lane_pushed[k] + 2 + 8 * (position / 8), block.marker_id[m],
+                              block.marker_seq[m], block.marker_copy[m]});
         end
       end
 
@@ -165,9 +169,26 @@ module partner_lanes_tx (
     for (int i = 0; i < markers.size(); i++)
       if (markers[i].lane == k && markers[i].bit_index < lane_popped[k]) begin
         int owner;
+        int copy;
+        int lanes;
         owner = markers[i].id;
         if (!marker_time.exists(owner) || marker_time[owner] > $realtime)
           marker_time[owner] = $realtime;
+
+        // each copy's LCRC DW spans four lanes, and the first of them makes its pin record
+        copy = markers[i].copy;
+        lanes = copy_lanes.exists(copy) ? copy_lanes[copy] + 1 : 1;
+        // Field by field, since Verilator truncates a real in an assignment pattern to a whole number
+        if (lanes == 1 && pin_records_on) begin
+          pin_record_t record;
+          record.seq = markers[i].seq;
+          record.arrival = $realtime;
+          tlp_pins.push_back(record);
+        end
+        if (lanes == 4)
+          copy_lanes.delete(copy);
+        else
+          copy_lanes[copy] = lanes;
         markers.delete(i);
         i--;
       end

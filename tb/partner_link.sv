@@ -19,6 +19,14 @@ module partner_link (
     int data;
   } held_t;
 
+  // the LCRC DW of one TLP copy, counted from the start of its packet
+  typedef struct {
+    int position;
+    int id;
+    int seq;
+    int copy;
+  } tlp_end_t;
+
   int dl_state = DL_INACTIVE;
   int last_phase = PH_DETECT;
 
@@ -55,7 +63,8 @@ module partner_link (
 
   // composer state
   logic [31:0] packet [$];
-  int packet_marker = -1;
+  tlp_end_t packet_ends [$];
+  int packet_taken = 0;
   int pause_after_dws = 0;
   tlp_t previous_tlp;
   int previous_seq = -1;
@@ -162,7 +171,6 @@ module partner_link (
     end
     packet.push_back(dws[31:0]);
     packet.push_back(dws[63:32]);
-    packet_marker = -1;
   endfunction
 
   function automatic void push_tlp(tlp_t t, int seq, bit fresh);
@@ -182,7 +190,10 @@ module partner_link (
       corrupt_replay_lcrc--;
     end
     packet.push_back(crc);
-    packet_marker = t.id;
+    packet_ends.push_back('{int'(packet.size()), t.id, seq, partner_copies_sent});
+    partner_copies_sent++;
+    if (fresh)
+      partner_tlps_sent++;
     if (!replay_timer_on) begin
       replay_timer_on = 1;
       replay_timer_start = $realtime;
@@ -206,9 +217,14 @@ module partner_link (
     return -1;
   endfunction
 
-  function automatic void start_packet(int space);
+  function automatic void clear_packet();
     packet.delete();
-    packet_marker = -1;
+    packet_ends.delete();
+    packet_taken = 0;
+  endfunction
+
+  function automatic void start_packet(int space);
+    clear_packet();
     if (space >= 2 && dl_state != DL_INACTIVE) begin
       if (nak_pending) begin
         push_dllp(ack_payload(1, (next_rcv_seq - 1) & 12'hFFF));
@@ -423,6 +439,7 @@ module partner_link (
     if (packet.size() == 0)
       return 32'h0;
     dw = packet.pop_front();
+    packet_taken++;
     if (pause_after_dws > 0) begin
       pause_after_dws--;
       if (pause_after_dws == 0 && dw7_pause > 0) begin
@@ -432,10 +449,15 @@ module partner_link (
       if (pause_after_dws == 0 && dw7_cut)
         partner_cut = 1;
     end
-    if (packet.size() == 0 && packet_marker >= 0 && block.markers < 8) begin
-      block.marker_id[block.markers] = packet_marker;
-      block.marker_pos[block.markers] = 4 * block_dw;
-      block.markers++;
+    if (packet_ends.size() > 0 && packet_ends[0].position == packet_taken) begin
+      if (block.markers < 8) begin
+        block.marker_id[block.markers] = packet_ends[0].id;
+        block.marker_seq[block.markers] = packet_ends[0].seq;
+        block.marker_copy[block.markers] = packet_ends[0].copy;
+        block.marker_pos[block.markers] = 4 * block_dw;
+        block.markers++;
+      end
+      void'(packet_ends.pop_front());
     end
     return dw;
   endfunction
@@ -451,7 +473,7 @@ module partner_link (
     if (link_phase != PH_L0 || partner_cut) begin
       stream_on = 0;
       start_stage = 0;
-      packet.delete();
+      clear_packet();
       pause_after_dws = 0;
       block.kind = (train_eieos_gap > 0 && train_count % train_eieos_gap == 0) ? BK_EIEOS : BK_TS;
       train_count++;
@@ -466,7 +488,7 @@ module partner_link (
         block.kind = BK_SDS;
         stream_on = 1;
         interval_block = 0;
-        packet.delete();
+        clear_packet();
       end
       tx_blocks.push_back(block);
       return;

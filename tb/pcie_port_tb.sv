@@ -1523,8 +1523,14 @@ module pcie_port_tb;
   end
 
   task automatic finish_run();
-    $display("partner elastic buffer fill %0d..%0d bits, SKP removed %0d inserted %0d", eb_fill_min, eb_fill_max,
-             eb_removed, eb_inserted);
+    // checkers bound inside the design report here, while an error can still fail the run
+    ->run_closing;
+    #0;
+    $display("partner elastic buffer fill %0d..%0d bits of %0d (target %0d) over %.1f us, SKP removed %0d inserted %0d",
+             eb_fill_min, eb_fill_max, EB_CAPACITY, EB_TARGET, ($realtime - eb_window_start) / 1000.0, eb_removed,
+             eb_inserted);
+    $display("run length %.3f us; partner TLPs sent %0d (%0d copies with replays), fabric TLPs sent %0d",
+             $realtime / 1000.0, partner_tlps_sent, partner_copies_sent, fabric_tlps_sent);
     $display("delivered to fab_rx %0d, to the partner %0d; lost at resets %0d and %0d; Naks sent %0d received %0d; replays %0d",
              delivered_rx, delivered_tx, lost_rx, lost_tx, naks_sent, naks_received, replays_sent);
     $display("retrain pulses %0d, Recoveries %0d, link downs %0d; packets cut at the end of the data stream %0d", retrains, recoveries,
