@@ -10,7 +10,8 @@ include flow/Makefile
 include tests/netlist/netlist.mk
 include scripts/checks.mk
 
-.PHONY: all picture bench bench-mutants unit test-model model early early-global ci check-lock signoff
+.PHONY: all picture bench bench-mutants bench-inside unit test-model model early early-global ci \
+        check-lock signoff
 
 all: place
 
@@ -20,6 +21,15 @@ bench:
 
 bench-mutants:
 	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/bench_mutants -j $(JOBS)
+
+# The bench with the checkers bound inside the design (tb/design_binds.sv): lane pins to the Ack/Nak
+# decision and the lane FIFOs' fill. Sign-off's bench may not look inside the design, so these runs
+# are the project's own.
+BENCH_JOBS ?= 4
+BENCH_INSIDE = python3 scripts/bench_inside.py --jobs $(BENCH_JOBS)
+
+bench-inside:
+	$(BENCH_INSIDE) --out build/bench_inside
 
 # Unit benches of each block
 unit:
@@ -57,7 +67,7 @@ ci: bench-mutants unit test-model ci-place check-floorplan-cases check-views-cas
 # with the hand-off views and the project's own scripts beside it, since neither needs the other. Every
 # part runs, and the target fails if any failed. --record writes the run's figures to runs/signoff.csv
 SIGNOFF_FLAGS ?= --record
-SIGNOFF_SCRIPTS = checks reset-x scan-shift checks-cases netlist-cases check-views-cases
+SIGNOFF_SCRIPTS = checks reset-x scan-shift checks-cases netlist-cases check-views-cases bench-inside
 signoff:
 	$(MAKE) final gds spef
 	@mkdir -p build/signoff
