@@ -10,7 +10,7 @@ include flow/Makefile
 include tests/netlist/netlist.mk
 include scripts/checks.mk
 
-.PHONY: all picture bench bench-mutants bench-inside unit test-model model early early-global ci \
+.PHONY: all picture bench bench-mutants bench-inside ppm-skew unit test-model model early early-global ci \
         check-lock signoff
 
 all: place
@@ -27,9 +27,17 @@ bench-mutants:
 # are the project's own.
 BENCH_JOBS ?= 4
 BENCH_INSIDE = python3 scripts/bench_inside.py --jobs $(BENCH_JOBS)
+SKEW_LOGS = "build/ppm_skew/run.test=skew,ppm=5300.log" "build/ppm_skew/run.test=skew,ppm=-5300.log"
 
 bench-inside:
 	$(BENCH_INSIDE) --out build/bench_inside
+
+# The table is written even when a run fails, and the target then fails
+ppm-skew:
+	@status=0; \
+	$(BENCH_INSIDE) --out build/ppm_skew --run "+test=skew +ppm=5300" --run "+test=skew +ppm=-5300" || status=1; \
+	python3 scripts/ppm_skew.py $(SKEW_LOGS) --out doc/ppm_skew.rst || status=1; \
+	exit $$status
 
 # Unit benches of each block
 unit:
