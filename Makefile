@@ -10,7 +10,7 @@ include flow/Makefile
 include tests/netlist/netlist.mk
 include scripts/checks.mk
 
-.PHONY: all picture bench bench-mutants bench-inside ppm-skew unit test-model model early early-global ci \
+.PHONY: all picture bench bench-mutants bench-inside ppm-skew bench-cases unit test-model model early early-global ci \
         check-lock signoff
 
 all: place
@@ -38,6 +38,31 @@ ppm-skew:
 	$(BENCH_INSIDE) --out build/ppm_skew --run "+test=skew +ppm=5300" --run "+test=skew +ppm=-5300" || status=1; \
 	python3 scripts/ppm_skew.py $(SKEW_LOGS) --out doc/ppm_skew.rst || status=1; \
 	exit $$status
+
+# Bad inputs, each of which must fail with the message named here: both skew runs with the decision
+# bound at 10 cycles, the table script on their logs, on a log without its decision line, and on
+# logs that are missing
+BENCH_CASE_OUT = build/bench_cases
+CASE_LOGS = "$(BENCH_CASE_OUT)/run.test=skew,ppm=5300,decision_bound=10.log" \
+            "$(BENCH_CASE_OUT)/run.test=skew,ppm=-5300,decision_bound=10.log"
+define bench_case
+	@$(2) > $(BENCH_CASE_OUT)/$(1).log 2>&1; rc=$$?; \
+	  if [ $$rc -ne 0 ] && grep -qE '$(3)' $(BENCH_CASE_OUT)/$(1).log; then \
+	    echo "case $(1): failed as it must: $$(grep -m1 -E '$(3)' $(BENCH_CASE_OUT)/$(1).log)"; \
+	  else echo "case $(1): did not fail with '$(3)', see $(BENCH_CASE_OUT)/$(1).log"; exit 1; fi
+endef
+
+bench-cases:
+	@mkdir -p $(BENCH_CASE_OUT)
+	$(call bench_case,decision_bound_10,$(BENCH_INSIDE) --out $(BENCH_CASE_OUT) \
+	  --runs-file tests/cases/bench/decision_bound_10.args,BENCH ERROR TLP seq [0-9]+ accepted [0-9.]+ core cycles .* over 10)
+	$(call bench_case,table_run_failed,python3 scripts/ppm_skew.py $(CASE_LOGS) \
+	  --out $(BENCH_CASE_OUT)/ppm_skew.rst,^FAIL ppm-skew \+5300 ppm: .*TLPs over the bound)
+	@grep -v "^decision latency:" $(firstword $(CASE_LOGS)) > $(BENCH_CASE_OUT)/no_decision.log
+	$(call bench_case,table_unparsed,python3 scripts/ppm_skew.py $(BENCH_CASE_OUT)/no_decision.log \
+	  $(lastword $(CASE_LOGS)) --out $(BENCH_CASE_OUT)/ppm_skew.rst,0 lines for .decision.)
+	$(call bench_case,table_log_missing,python3 scripts/ppm_skew.py $(BENCH_CASE_OUT)/none.log $(BENCH_CASE_OUT)/none.log \
+	  --out $(BENCH_CASE_OUT)/ppm_skew.rst,log .*none.log is missing)
 
 # Unit benches of each block
 unit:
@@ -75,7 +100,7 @@ ci: bench-mutants unit test-model ci-place check-floorplan-cases check-views-cas
 # with the hand-off views and the project's own scripts beside it, since neither needs the other. Every
 # part runs, and the target fails if any failed. --record writes the run's figures to runs/signoff.csv
 SIGNOFF_FLAGS ?= --record
-SIGNOFF_SCRIPTS = checks reset-x scan-shift checks-cases netlist-cases check-views-cases bench-inside
+SIGNOFF_SCRIPTS = checks reset-x scan-shift checks-cases netlist-cases check-views-cases bench-inside bench-cases
 signoff:
 	$(MAKE) final gds spef
 	@mkdir -p build/signoff
