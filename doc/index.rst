@@ -10,4 +10,5 @@ Receive lanes, data link layer and receive queues of one x8 PCIe Gen5 root port 
    interface
    integration
    verification
+   ppm_skew
    design_review
