@@ -23,8 +23,9 @@ bench run is named by its plusargs. "Not tested" means that no run or script che
        interval while one SKP set adjusts 4, so it overflows within microseconds.
      - high
      - SKP every 37 blocks (CTRL[0], default on), EDS before it, no TLP crossing it.
-     - ``test=skew +ppm=-5300`` (the partner's elastic buffer never overflows or underflows over
-       about 20 us of two-way traffic, not the 100 us first asked for)
+     - ``test=skew +ppm=-5300``: the partner's elastic buffer runs for 100.4 us (20 us of mixed
+       two-way traffic, 60 sparse TLPs, then light two-way traffic) and stays within 224 to 320 of its
+       512 bits, with 531 SKP words removed (:doc:`ppm_skew`)
    * - R2
      - Posted region full, ``fab_rx_ready`` low, the last Ack lost; the partner replays and the
        duplicate is written over the oldest undelivered TLP before the sequence check drops it.
@@ -85,7 +86,7 @@ bench run is named by its plusargs. "Not tested" means that no run or script che
      - medium
      - Floor 14, depth 16.
      - ``test=skew`` at both offsets with the RTL assertion that no lane FIFO writes when full; peak
-       fill per lane is not printed
+       fill 12 of 16 rows as the write side sees it (:doc:`ppm_skew`)
    * - R11
      - At depth 12 the pointer wraps from 23 to 0, a three-bit change that a synchronizer can take
        as 16, 31 or 7.
@@ -115,8 +116,8 @@ bench run is named by its plusargs. "Not tested" means that no run or script che
      - Counted from the first lane pin, 5 ns of skew adds 5.3 cycles: 22.6 to 23.6 of the 24.
      - medium
      - Budget row for the skew; later stages come out of the 9-cycle cap.
-     - ``test=skew`` at both offsets (40 cycles from lane pin to the Ack at ``pipe_tx_data``); the
-       24-cycle receive share alone is not measured
+     - ``test=skew`` at both offsets: at most 23.23 cycles from the first lane pin to the decision in
+       ``rx_dll`` (:doc:`ppm_skew`), and at most 31.6 of the 40 cycles to the Ack at ``pipe_tx_data``
    * - R16
      - An own clock trunk leaves gated branches at 84 ps of skew against the 80 ps limit.
      - medium

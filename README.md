@@ -33,11 +33,11 @@ landing; its figures are at global route.
 | timing in `shift` | met | setup met on every test clock; hold -21.8 ps at SS and -36.3 ps at TT on the same rx_queue paths as in `func` (the paths between domains no longer fail); FF not finished at this landing | route_5 sign-off timing (5bd7f31) |
 | slew | at most 320 ps on data pins | 653 ps at SS on one pin (`u_tx_dll/_20502_/B2`), the rest met | route_5 sign-off timing (5bd7f31) |
 | receive throughput (workload run) | at least 230 Gb/s | 238.3 Gb/s | bench, 811cf44 |
-| lane pins to Ack/Nak decision | at most 24 core cycles | at most 31.6 cycles to the Ack DLLP at the pins, against 40 (24 plus 16 for the transmit path); the decision itself is not visible at the ports; the DW 7 fix adds no cycle while `pipe_rx_valid` stays high | test=skew at +-5300 ppm, 811cf44 |
-| skew run: 5,300 ppm and 5 ns of lane skew | every TLP delivered | passes at +5,300 and -5,300 ppm | test=skew, 811cf44 |
+| lane pins to Ack/Nak decision | at most 24 core cycles | 23.23 cycles at most (mean 19.20, 7,172 TLPs) at -5,300 ppm and 23.06 (mean 19.23, 7,166 TLPs) at +5,300 ppm, from the first lane to carry a bit of a TLP's last DW to the decision in `rx_dll`, taken by a checker bound inside the design outside sign-off ([doc/ppm_skew.rst](doc/ppm_skew.rst)); 31.6 cycles to the Ack DLLP at the pins, against 40 | test=skew at +-5300 ppm, `make ppm-skew`, 40c8189 |
+| skew run: 5,300 ppm and 5 ns of lane skew | every TLP delivered | passes at +5,300 ppm (30.6 us simulated, 7,166 TLPs received and 5,952 sent) and -5,300 ppm (100.7 us, 7,172 and 5,877, the partner's elastic buffer within 224 to 320 of 512 bits for 100.4 us); no error, Nak or replay | test=skew, 40c8189 |
 | cells | about 50,000 (estimate); sign-off ceiling 150,000 after synthesis | 135,897 after synthesis | synthesis of 7d5bf42 |
 | SRAMs | 14 | 2 x 256x128, 4 x 128x64, 8 x 64x64 | |
-| elastic FIFO depth | 8 to 16, at least 14 for 5 ns of skew | 16 | |
+| elastic FIFO depth | 8 to 16, at least 14 for 5 ns of skew | 16; peak fill 12 rows in the skew runs | test=skew, `make ppm-skew`, 40c8189 |
 | die area | at most 47,600 um2 | 306.18 x 155.25 um = 47,534 um2, the 301.86 x 150.93 um core fixed at the RTL freeze (54.1% starting utilization on 7d5bf42) | route_6 floorplan (e4b9f4e) |
 | SLVT share | at most 35% | 23.8% of standard cells (34,823 of 146,143) | route_5, `make checks` |
 | lane slice density | at most 70% | 44.4 to 45.5% per slice | route_5, `make checks` |
@@ -123,6 +123,7 @@ model` only). `build/` holds every generated file and is never committed.
 |---|---|
 | `make ci` | the test command: lock, design, bench, mutants and coverage by `signoff`, the unit benches, the model tests, the flow through global placement with its checks, the floorplan check, the view checks and the scan-cell proof with their bad inputs, and early sign-off on the placed database |
 | `make bench` | `signoff run signoff/pcie_port.toml --only lock,design,bench` |
+| `make bench-inside`, `make ppm-skew`, `make bench-cases` | the bench with checkers bound inside the design (lane pins to the Ack/Nak decision, lane FIFO fill), which sign-off's bench may not hold: all twelve runs; the two skew runs, tabled in doc/ppm_skew.rst; and its bad inputs, each of which must fail |
 | `make place` | synthesis and every physical stage through detailed placement |
 | `make early` | early sign-off on the detailed-placed database |
 | `make scan`, `make cts`, `make groute`, `make route`, `make final` | scan stitching with the `scan_en` and `test_mode` trees, the clock tree with leaf balancing and repair at SS and FF, global routing, detailed routing, and the final database with fill, its DEF and netlists, each on the stage before |
