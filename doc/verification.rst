@@ -237,7 +237,7 @@ Results
      - ``test=skew`` at both offsets, 40c8189
    * - bench runs
      - 12 of 12 pass
-     - all, 811cf44
+     - all, 8e01dca
    * - coverage
      - lines 98.9 %, branches 98.0 % (90 required)
      - ``signoff`` coverage, 811cf44
@@ -280,9 +280,10 @@ Known weaknesses
 * Two duplicates, or two bad TLPs, that end in one word are counted once in CNT_DUP_TLP or
   CNT_BAD_TLP, because ``rx_dll`` gives each counter one pulse per word. The rxll unit vectors keep
   the two duplicates of their case in different words.
-* The 12 runs together take 42 to 54 s of CPU time on a loaded machine (sign-off reported 42 s at
-  fa606a0, 54 s at 811cf44 and 54.4 s at 31a7e6d), over the 40 s budget. The skew run at
-  -5,300 ppm takes 26 s of that for its 100 us window.
+* The 12 runs together take 42 to 61 s of CPU time on a loaded machine (sign-off reported 42 s at
+  fa606a0, 54 s at 811cf44, 54.4 s at 31a7e6d and 61 s at 8e01dca, whose bench is the same as
+  31a7e6d's), over the 40 s budget. The skew run at -5,300 ppm takes 26 to 30 s of that for its
+  100 us window.
 * The checkers inside the design are not part of sign-off's bench, so gatesim, mutants and coverage
   do not use them, and CI does not run them. A change that breaks the 24-cycle bound shows only in
   ``make bench-inside``, ``make ppm-skew`` or ``make signoff``. Their build takes the clock gate model
