@@ -198,7 +198,7 @@ close $chains_in
 close $chains_out
 
 join_lane_slices $block
-detailed_placement -max_displacement {60 60}
+legalize -max_displacement {60 60}
 check_placement
 global_connect
 

@@ -265,7 +265,7 @@ puts "trunk: [llength $trunk_gates] clock gates on [dict size $gate_groups] gate
 # The trunk's buffers are legalized once and then held, so that the tree builder and later
 # legalization work around them
 join_lane_slices $block
-detailed_placement -max_displacement {60 60}
+legalize -max_displacement {60 60}
 foreach inst $trunk_buffers { $inst setPlacementStatus FIRM }
 
 # Wide, spaced wires for the trunk's own nets on M4 to M7, and double spacing below M4. Most of the

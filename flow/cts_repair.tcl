@@ -36,7 +36,7 @@ puts "repair_timing -hold: [expr {[clock seconds] - $start}] s"
 set_dont_use $delay_cells
 
 join_lane_slices $block
-detailed_placement -max_displacement {60 60}
+legalize -max_displacement {60 60}
 check_placement
 global_connect
 write_db $::env(OUTPUT)

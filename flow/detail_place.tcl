@@ -3,7 +3,7 @@ source $::env(REPO_DIR)/flow/load.tcl
 source $::env(REPO_DIR)/flow/report.tcl
 
 set_routing_layers -signal M2-M7 -clock M4-M7
-detailed_placement -max_displacement {60 60}
+legalize -max_displacement {60 60}
 optimize_mirroring
 check_placement -verbose
 global_connect

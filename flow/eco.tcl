@@ -51,7 +51,7 @@ foreach inst [$block getInsts] {
   }
 }
 join_lane_slices $block
-detailed_placement
+legalize
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement
 

@@ -69,7 +69,7 @@ foreach entry $lifted {
 }
 
 # Legalized at once, so that the lanes sit in their slices and no cell in a keep-out
-detailed_placement -max_displacement {60 60}
+legalize -max_displacement {60 60}
 check_placement
 
 # Third pass: the rest placed again at PLACE_DENSITY, the lane cells held where they now are. In the
@@ -206,7 +206,7 @@ puts "lane template: the second copy takes its template among lanes [lsort -inte
 copy_lane_template $block $eligible
 place_gray_groups $block
 
-detailed_placement -max_displacement {60 60}
+legalize -max_displacement {60 60}
 check_placement
 
 estimate_parasitics -placement

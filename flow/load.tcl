@@ -43,5 +43,21 @@ source $platform_dir/setRC.tcl
 set_dont_use $::env(DONT_USE)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-# One free site to the left of every cell in each legalization (CELL_PAD_SITES, flow/config.mk)
+# One free site to the left of every cell in each legalization (CELL_PAD_SITES, flow/config.mk), except
+# the cells of the lane slices: with padding on a region's members the legalizer crashed (signal 11 in
+# dpl::Opendp::placeGroups2, on the route_6 placement and in the first pass of route_7). The slices
+# stand at about 45% density, well below the rest of the core.
 set_placement_padding -global -left $::env(CELL_PAD_SITES) -right 0
+
+# Every legalization goes through here, so that cells added to a lane region since the last one are
+# taken out of the padding too
+proc legalize {args} {
+  set members {}
+  foreach region [$::block getRegions] {
+    foreach group [$region getGroups] {
+      foreach inst [$group getInsts] { lappend members [sta::find_instance [$inst getName]] }
+    }
+  }
+  if {$members ne {}} { set_placement_padding -instances $members -left 0 -right 0 }
+  detailed_placement {*}$args
+}

@@ -149,7 +149,7 @@ set cells_before [llength [$block getInsts]]
 repair_design
 puts "scan_en and test_mode trees and design repair: [expr {[llength [$block getInsts]] - $cells_before}] buffers"
 
-detailed_placement -max_displacement {60 60}
+legalize -max_displacement {60 60}
 check_placement
 global_connect
 
