@@ -32,6 +32,9 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+# Slew, load and fanout on the routed wires first: route_5 left one pin at 653 ps of slew at SS
+# (u_tx_dll, limit 320) that the repair on global-route parasitics had not seen
+repair_design
 repair_timing -setup -skip_pin_swap -repair_tns 100
 set delay_cells [get_lib_cells {*/HB?xp67_ASAP7_75t_R}]
 unset_dont_use $delay_cells
