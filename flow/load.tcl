@@ -50,14 +50,69 @@ set dbu [$block getDbUnitsPerMicron]
 set_placement_padding -global -left $::env(CELL_PAD_SITES) -right 0
 
 # Every legalization goes through here, so that cells added to a lane region since the last one are
-# taken out of the padding too
+# taken out of the padding too, and so that every region member starts inside its own box.
+#
+# The legalizer pre-places a region member that overlaps the west edge of its box to the west of that
+# box, and its nearest-site search for a member never starts outside the member's box, so that member
+# fails. One failure sends the whole group to brick placement, toward the four corners of the box.
+# Members are therefore moved onto whole sites and rows inside their box first. On the global-placement
+# database, where the Gray bus flops of lanes 1 to 7 lay across their slices' west edges, this took
+# those lanes from 6 um of mean displacement (5 um bins at 0.92 to 1.01 in every corner, HPWL +9.9%)
+# to 0.15 to 0.21 um (HPWL +3.5%), and the run from 102 s to 28 s.
 proc legalize {args} {
+  set block [ord::get_db_block]
+  set row [lindex [$block getRows] 0]
+  set site_width [[$row getSite] getWidth]
+  set row_height [[$row getSite] getHeight]
+  lassign [$row getOrigin] origin_x origin_y
+
   set members {}
-  foreach region [$::block getRegions] {
+  set moved 0
+  foreach region [$block getRegions] {
+    # Region boxes shrunk to whole sites and rows
+    set boxes {}
+    foreach box [$region getBoundaries] {
+      set west [expr {$origin_x + int(ceil(double([$box xMin] - $origin_x) / $site_width)) * $site_width}]
+      set east [expr {$origin_x + int(floor(double([$box xMax] - $origin_x) / $site_width)) * $site_width}]
+      set south [expr {$origin_y + int(ceil(double([$box yMin] - $origin_y) / $row_height)) * $row_height}]
+      set north [expr {$origin_y + int(floor(double([$box yMax] - $origin_y) / $row_height)) * $row_height}]
+      lappend boxes [list $west $south $east $north]
+    }
+
     foreach group [$region getGroups] {
-      foreach inst [$group getInsts] { lappend members [sta::find_instance [$inst getName]] }
+      foreach inst [$group getInsts] {
+        lappend members [sta::find_instance [$inst getName]]
+        if {[$inst isFixed]} continue
+        set bbox [$inst getBBox]
+        set width [$bbox getDX]
+        set height [$bbox getDY]
+        set x [$bbox xMin]
+        set y [$bbox yMin]
+
+        # Nearest point inside the nearest box
+        set best {}
+        set best_distance 1e18
+        foreach box $boxes {
+          lassign $box west south east north
+          if {$east - $west < $width || $north - $south < $height} continue
+          set new_x [expr {min(max($x, $west), $east - $width)}]
+          set new_y [expr {min(max($y, $south), $north - $height)}]
+          set distance [expr {abs($new_x - $x) + abs($new_y - $y)}]
+          if {$distance < $best_distance} {
+            set best_distance $distance
+            set best [list $new_x $new_y]
+          }
+        }
+        if {$best eq {} || $best_distance == 0} continue
+        lassign $best new_x new_y
+        lassign [$inst getLocation] location_x location_y
+        $inst setLocation [expr {$location_x + $new_x - $x}] [expr {$location_y + $new_y - $y}]
+        incr moved
+      }
     }
   }
+  if {$moved > 0} { puts "legalize: $moved region members moved inside their region boxes" }
+
   if {$members ne {}} { set_placement_padding -instances $members -left 0 -right 0 }
   detailed_placement {*}$args
 }
