@@ -3,7 +3,9 @@ REPO_DIR  := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_HOME ?= /opt/orfs/flow
 WORK_HOME ?= $(REPO_DIR)/build/flow
 FLOW_VARIANT ?= base
-override NUM_CORES = 8
+# Threads of each stage (routing takes twelve); a run repeats exactly only at the same count
+FLOW_THREADS ?= 8
+override NUM_CORES = $(FLOW_THREADS)
 export NUM_CORES
 
 # The platform appends SDF* and ICG* to DONT_USE_CELLS, so the list is given on make's command line.
