@@ -93,6 +93,8 @@ export TRUNK_BRANCH_WIRE_UM = 220
 export TRUNK_GATE_BUFFER      = BUFx24_ASAP7_75t_SL
 export TRUNK_GATE_EARLY_SINKS = 100
 export HOLD_MARGIN_PS = 10
+# Hold margin of the repair at global route, on its parasitics (flow/global_route.tcl)
+export GROUTE_HOLD_MARGIN_PS = 15
 # Margins of the repair after the tree (flow/cts_repair.tcl), in percent of Liberty's slew and load limits
 # and in ps of setup slack, against the slower global-route parasitics (runs/groute_7.rst). With the lane
 # template, a scratch pass met setup on every clock at global route with them (runs/place_6.rst).

@@ -26,15 +26,34 @@ foreach net [$block getNets] {
 puts "clock nets on the default rule: $cleared"
 
 # Overflow is reported rather than fatal, so that a congested run still leaves its database to judge.
-# The access points are stored in the database; detailed routing reuses them (-no_pin_access).
 pin_access
 global_route -allow_congestion -congestion_iterations 10 -verbose \
   -congestion_report_file $::env(REPORTS_DIR)/5_1_congestion.rpt
 
-# No repair here. Repair on global-route parasitics (repair_design, then setup and hold, inside
-# global_route -start_incremental) ran single-threaded for over half an hour without leaving its first
-# iteration: each repeater made the router maze-route the dirty nets again in the congested north-east
-# corner (runs/groute_3.rst). Timing repair on the routed wires is the ECO stage's (flow/eco.tcl).
+# Hold only, on global-route parasitics, at both corners. Repair of every kind here (repair_design,
+# then setup and hold) ran single-threaded for over half an hour without leaving its first iteration
+# in a congested corner (runs/groute_3.rst), but hold needs few buffers: the repair after the tree,
+# on placement parasitics, left core_clk at -17.5 ps at FF on 69 endpoints here (route_7), and the
+# routed database of route_5 read 12 ps worse than its global route. The ECO stage's incremental
+# routing does not work yet (runs/route_7.rst), so this is the last repair before detailed routing.
+estimate_parasitics -global_routing
+global_route -start_incremental
+set delay_cells [get_lib_cells {*/HB?xp67_ASAP7_75t_R}]
+unset_dont_use $delay_cells
+set start [clock seconds]
+repair_timing -hold -hold_margin $::env(GROUTE_HOLD_MARGIN_PS)
+puts "repair_timing -hold at global route: [expr {[clock seconds] - $start}] s"
+set_dont_use $delay_cells
+join_lane_slices $block
+legalize -max_displacement {60 60}
+check_placement
+global_connect
+global_route -end_incremental -allow_congestion -verbose \
+  -congestion_report_file $::env(REPORTS_DIR)/5_1_congestion_hold.rpt
+
+# Access points for every cell, the hold buffers included, stored in the database; detailed routing
+# reuses them (-no_pin_access)
+pin_access
 write_db $::env(OUTPUT)
 
 estimate_parasitics -global_routing
