@@ -358,8 +358,30 @@ so every timing figure here is an estimate. Records of the runs are beside this 
      - met: rx clocks +98 to +246, tx_clk +53.5
      - core_clk -11.4 at FF (79 endpoints) at global route
      - 0
-     - detailed route running at landing
+     - detailed route stopped at the session's end, not rerun; superseded by route_7
      - 142,228 logic, 3,860 hold buffers, 172 balancing, 766 clock tree
+     - not summed
+   * - :doc:`route_7`
+     - 7d5bf42
+     - flow of 0ea8df7: cell padding, lane orphans spread; detailed route lost with the machine in its third iteration
+     - +22.1 on global-route parasitics (insertion 303 ps mean, 345 largest, skew 80 ps)
+     - 0
+     - met: rx_clk0 +77.5, tx_clk +38.1
+     - core_clk -17.5 at FF (69 endpoints) at global route
+     - 0
+     - 32,857 after the second iteration (77,706 after the first), 20,486 in the lane band's corner piles
+     - 142,204 logic, 3,541 hold buffers, 63 balancing, 768 clock tree
+     - not summed
+   * - :doc:`route_8`
+     - 7d5bf42
+     - flow of a238661: lane members legalized inside their slices, hold repair at global route; through the final database and most of ``signoff run``
+     - -36.1 at sign-off SS on routed parasitics (5 endpoints, rx_queue write buffer); -40.7 at global route (insertion 307 ps mean, 338 largest, skew 57 ps)
+     - not summed
+     - met at global route
+     - met at SS in func and shift on routed parasitics (+30.0); FF not reported at landing
+     - 0
+     - 7,952 after the third iteration (50,677, 9,564 before)
+     - not counted at landing
      - not summed
 
 Stage times
@@ -374,27 +396,36 @@ before ``route_5`` did not record them.
    * - stage
      - ``route_5`` (8 threads, 12 for routing)
      - ``route_6``
+     - ``route_8`` (new machine)
    * - floorplan, macros, pins, scan swap, regions, grid
      - 5.2 min, 2.0 GB
      - 4.8 min, 2.0 GB
+     - 2.7 min, 2.0 GB
    * - global placement, resizing, detailed placement
      - 12.5 min, 1.7 GB
      - 21.9 min, 1.7 GB
+     - 6.4 min, 1.8 GB (synthesis 4.3 min before)
    * - scan chains
      - 4.3 min, 1.4 GB
      - 3.8 min, 1.4 GB
+     - 1.3 min, 1.5 GB
    * - clock tree
      - 12.1 min, 2.9 GB
      - 11.9 min, 2.8 GB (trunk)
+     - 5.4 min, 2.9 GB (trunk)
    * - repair after the tree
      - 53.3 min, 3.0 GB
      - 22.5 min, 2.9 GB
+     - 10.0 min, 3.0 GB
    * - global route with pin access
      - 21.7 min, 5.1 GB
      - 23.8 min, 5.1 GB
+     - 19.8 min, 5.6 GB (hold repair included)
    * - detailed route, two iterations
      - 107.0 min, 44.6 GB
      - running at landing
+     - 56.4 min, 46.7 GB (three iterations)
    * - final database
      - 5.2 min, 2.1 GB
      - not reached
+     - 2.5 min, 2.1 GB

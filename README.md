@@ -11,7 +11,7 @@ scrambled and handed to the PHY on `tx_clk`. The specification is in [doc/](doc/
 
 ![Design after detailed routing](runs/layout_route.png)
 
-The design after detailed routing (run `route_5`, commit 5bd7f31 on the frozen RTL ce8d130; fill,
+The design after detailed routing (run `route_8`, commit a238661, RTL 7d5bf42; fill,
 taps and wires not drawn), cells coloured by module as the legend gives: receive macros in the
 north-west, replay macros in the north-east, eight lane slices in lane order along the south edge.
 Written by `make picture` (`scripts/layout_picture.py`) from the final database.
@@ -21,17 +21,17 @@ Written by `make picture` (`scripts/layout_picture.py`) from the final database.
 Figures name the run and the commit they come from. Timing and power rest on the typical-only macro
 views, so every timing, power and IR figure is an estimate. The design is flat, so its sign-off
 timing is flat timing: one netlist, one set of parasitics, no block models. The newest routed
-database is `route_5` (the flow of 5bd7f31 on the frozen RTL ce8d130); its detailed route ended
-with 12,737 violations after two iterations, so its timing and drop include the detours of an
-unfinished route. `route_6` (the framer fix, the core_clk trunk) was in detailed routing at this
-landing; its figures are at global route.
+database is `route_8` (the flow of a238661 on RTL 7d5bf42, [runs/route_8.rst](runs/route_8.rst)); its detailed route ended
+with 7,952 violations after three iterations, so its timing includes the detours of an unfinished
+route. Its full `signoff run` had not ended at this landing: rows that name `route_5` were not yet
+reported on `route_8`.
 
 | target | required | measured | run, commit |
 |---|---|---|---|
-| setup in `func` at SS | WNS 0 at sign-off | met on every clock: core_clk +3.1 ps, rx_clk0 +32.4, tx_clk +59.6, apb_clk +4,315; met at TT and FF | route_5 sign-off timing (5bd7f31, RTL ce8d130) |
-| hold in `func` | met | core_clk -21.8 ps at SS and -47.1 ps at FF (write-buffer flops of the rx_queue banks and SRAM write data), rx_clk5 -1.4 ps at FF on one scan input; not repaired on routed parasitics (the ECO stage has not run) | route_5 sign-off timing (5bd7f31) |
-| timing in `shift` | met | setup met on every test clock; hold -21.8 ps at SS and -36.3 ps at TT on the same rx_queue paths as in `func` (the paths between domains no longer fail); FF not finished at this landing | route_5 sign-off timing (5bd7f31) |
-| slew | at most 320 ps on data pins | 653 ps at SS on one pin (`u_tx_dll/_20502_/B2`), the rest met | route_5 sign-off timing (5bd7f31) |
+| setup in `func` at SS | WNS 0 at sign-off | core_clk -36.1 ps at SS on 5 endpoints (rx_queue first stage into pair 1's write buffer); TT and FF not reported at this landing | route_8 sign-off timing (a238661) |
+| hold in `func` | met | met at SS (+30.0 ps) on `route_8`; FF not reported at this landing (`route_5`: -47.1 ps at FF) | route_8 sign-off timing (a238661) |
+| timing in `shift` | met | setup and hold met at SS (+30.0 ps hold) and TT (+13.3 ps); FF not reported at this landing | route_8 sign-off timing (a238661) |
+| slew | at most 320 ps on data pins | 697 ps at SS on `u_tx_dll/_20842_/A1`, 44 pins over at SS | route_8 sign-off timing reports (a238661) |
 | receive throughput (workload run) | at least 230 Gb/s | 238.3 Gb/s | bench, 811cf44 |
 | lane pins to Ack/Nak decision | at most 24 core cycles | 23.23 cycles at most (mean 19.20, 7,172 TLPs) at -5,300 ppm and 23.06 (mean 19.23, 7,166 TLPs) at +5,300 ppm, from the first lane to carry a bit of a TLP's last DW to the decision in `rx_dll`, taken by a checker bound inside the design outside sign-off ([doc/ppm_skew.rst](doc/ppm_skew.rst)); 31.6 cycles to the Ack DLLP at the pins, against 40 | test=skew at +-5300 ppm, `make ppm-skew`, 40c8189 |
 | skew run: 5,300 ppm and 5 ns of lane skew | every TLP delivered | passes at +5,300 ppm (30.6 us simulated, 7,166 TLPs received and 5,952 sent) and -5,300 ppm (100.7 us, 7,172 and 5,877, the partner's elastic buffer within 224 to 320 of 512 bits for 100.4 us); no error, Nak or replay | test=skew, 40c8189 |
@@ -85,14 +85,12 @@ Closed since the first full pass, each with its run:
   scan flops' SE pins instead. The integration notes give the pin map by edge (`make pin-map`).
 
 Open, in the order that closure takes them:
-- Detailed routing: 12,737 violations after two iterations on `route_5`, as on `route_4`, so ordering
-  the lanes did not reduce them. 45% sit in four places: the XOR-dense `u_tx_lanes` and `u_rx_link`
-  (about 19 signal pins per um2 against 12 over the core) and the two ends of the lane band; a sixth
-  lie near the M5 straps' via stacks. The flow's core M5 straps now stand at 10.8 um (the IR map shows
-  the rails between them carried 0.16 mV), not yet routed; placement padding on the two dense units is
-  the next step. DRC and LVS fail with the routing. The router held 45 GB resident and needed swap
-  beside other runs; it does not fit the 48 GB machine on its own with margin, and the cause is not
-  found.
+- Detailed routing: 7,952 violations after three iterations on `route_8` (12,737 on `route_5`), in
+  56 minutes at 12 threads and 46.7 GB resident (swap in use). Legalizing the lane members inside
+  their slices removed the lane band's corner piles; the rest sit in the framer of `u_rx_link` and
+  in `u_tx_lanes`, where the signal pins are densest. DRC and LVS fail with the routing. The router
+  does not fit the 48 GB machine without swap, and the cause is not found. The flow to the final
+  database took 1 h 51 min on `route_8`.
 - core_clk insertion: the trunk of `route_6` gives 324.6 ps latest and 68.8 ps skew at SS on
   global-route parasitics (405.1 ps with the stock tree of `route_5`); the limit is judged on the
   routed database, which `route_6` had not reached. Its fresh review (T1 to T8 in
@@ -103,7 +101,7 @@ Open, in the order that closure takes them:
   the SRAMs of the receive queues and the replay buffer, whose clock pins are among the latest sinks of
   the stock tree (a replay macro's is the latest at SS); with the trunk the hold buffers fell to 3,860
   (`route_6`).
-- `rtl` on a database of the current RTL (`route_6`).
+- `rtl` passes on `route_8` except for its pending row, which is removed at this landing.
 - The release run within six hours: on `route_5` the flow took about 3.8 hours to the final database
   (repair after the tree 53 min, detailed route 107 min) and the sign-off groups ran beside it; the
   full `signoff run` has not run since `signoff_1` (2.6 hours). `make signoff` now runs the views and
