@@ -44,10 +44,9 @@ Insertion delay of core_clk
 The fabric neighbours balance their core_clk registers to the mean arrival of core_clk at the port's
 registers, measured from the ``core_clk`` pin. The project's check (``make check-clocks``) gives
 the mean over every core_clk register, not yet over the port registers alone. On the routed database
-of ``route_5``, with the stock tree, that mean is 347.4 ps at SS and 233.6 ps at FF, and the latest
-register comes at 391.2 and 276.3 ps, over the specification's limit of 350 ps at SS. The core_clk
-trunk of ``route_6`` brings the latest register to 324.6 ps at SS on global-route parasitics (mean
-288.0 ps); its routed figures replace these once that database exists.
+of ``route_9``, with the core_clk trunk, that mean is 327.4 ps at SS and 236.7 ps at FF, and the
+latest register comes at 368.1 and 271.0 ps, over the specification's limit of 350 ps at SS
+(``make checks``, ``build/checks/clocks_slow.txt`` and ``clocks_fast.txt``).
 
 The handed SDC carries no latency figure. Each port budget counts from the register nearest the mean
 (``-reference_pin`` in ``pcie_port_func.sdc``), whose arrival the chip's timer computes from the
@@ -389,11 +388,14 @@ Known weaknesses
 These are the points the chip team should know from the current state. :doc:`verification` lists
 the bench's own.
 
-* The design is not signed off. The routed databases so far missed core_clk insertion (440 ps at
-  the latest register against 350), core_clk skew (105 ps against 80) and the skew of lane 0's
-  write pointer Gray bus (364.8 ps against 150) in run ``signoff_2``, and setup in lanes 0 and 1,
-  hold at FF and static IR drop (12.4% on VDD against 3%) in run ``signoff_1``. The final run's
-  figures replace these.
+* The design is not signed off. The routed database of ``route_9`` misses core_clk insertion
+  (368.1 ps at the latest register at SS against 350), the bit-to-bit skew of the Gray read pointers
+  of lanes 1 to 6 at SS (139 to 155 ps against 150, lane 5 the worst; every delay to the first
+  synchronizer flop is within 500 ps, and every bus meets both at FF), setup at SS (-36.1 ps in the
+  rx_queue), hold at FF (-8.0 ps), slew on 43 pins of ``u_tx_dll``, and its detailed route ends with
+  7,952 violations, so its DRC and LVS fail. The Gray bus tables per corner are written by
+  ``make checks`` (``scripts/gray_buses.tcl``) from the final database: ``build/checks/gray_slow.txt``
+  and ``gray_fast.txt``.
 * The received ECRC is dropped without a check and TD is cleared at ``fab_rx``. A fabric that needs
   end-to-end protection must add its own.
 * The timing models are optimistic for hold at the block's outputs (above).

@@ -114,10 +114,11 @@ $(eval $(call stage,6_final,$(RESULTS)/5_2_route.odb,final.tcl clock_report.tcl)
 $(eval $(call stage,5_3_eco,$(RESULTS)/5_2_route.odb,eco.tcl clock_report.tcl lane_slices.tcl,$(BOTH_CORNERS)))
 
 # Pin access (in global routing) and detailed routing are most of the run time, so they take twelve
-# of the fifteen cores
-$(RESULTS)/5_1_global_route.odb: private override NUM_CORES = 12
-$(RESULTS)/5_2_route.odb: private override NUM_CORES = 12
-$(RESULTS)/5_3_eco.odb: private override NUM_CORES = 12
+# of the fifteen cores unless ROUTE_THREADS says otherwise (the router's memory grows with its threads)
+ROUTE_THREADS ?= 12
+$(RESULTS)/5_1_global_route.odb: private override NUM_CORES = $(ROUTE_THREADS)
+$(RESULTS)/5_2_route.odb: private override NUM_CORES = $(ROUTE_THREADS)
+$(RESULTS)/5_3_eco.odb: private override NUM_CORES = $(ROUTE_THREADS)
 
 # Chains, domains and lengths on the stitched database
 check-scan: $(RESULTS)/4_1_scan.odb

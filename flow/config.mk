@@ -61,6 +61,11 @@ export PLACE_DENSITY = 0.70
 # 16 to 24 pins per um2 whose cells fill only 0.5 to 0.66 of the area (runs/route_7.rst): abutting
 # complex gates (OA22, OA211, AO22, AND4) leave the router no room between their pins on M1 and M2.
 export CELL_PAD_SITES = 1
+# Units whose cells get DENSE_PAD_SITES free sites in place of CELL_PAD_SITES. route_10 gave two to
+# u_rx_link and u_tx_lanes, under most of route_8's router markers, and the router left more markers
+# (8,857 against 7,952, runs/route_10.rst), so none is named
+export DENSE_UNITS    ?=
+export DENSE_PAD_SITES = 2
 # Cells without a partner in the lane template are spread so that no bin of this size holds more than
 # this share of cells (flow/lane_template.tcl)
 export LANE_ORPHAN_BIN_UM  = 2.16
@@ -95,6 +100,14 @@ export TRUNK_GATE_EARLY_SINKS = 100
 export HOLD_MARGIN_PS = 10
 # Hold margin of the repair at global route, on its parasitics (flow/global_route.tcl)
 export GROUTE_HOLD_MARGIN_PS = 15
+# Slew, load and setup repair at global route, ahead of the hold repair there (1 on, 0 off), and its
+# margins. route_10 (on) met setup on every clock at global route where route_9 (off) left -40.7 ps,
+# and gave -14.3 ps at sign-off against -36.1 ps, but its hold at FF was worse (runs/route_10.rst);
+# the release database route_9 was built with it off, which this default repeats
+export GROUTE_REPAIR ?= 0
+export GROUTE_SLEW_MARGIN = 10
+export GROUTE_CAP_MARGIN  = 10
+export GROUTE_SETUP_MARGIN_PS = 10
 # Margins of the repair after the tree (flow/cts_repair.tcl), in percent of Liberty's slew and load limits
 # and in ps of setup slack, against the slower global-route parasitics (runs/groute_7.rst). With the lane
 # template, a scratch pass met setup on every clock at global route with them (runs/place_6.rst).

@@ -38,6 +38,23 @@ global_route -allow_congestion -congestion_iterations 10 -verbose \
 # routing does not work yet (runs/route_7.rst), so this is the last repair before detailed routing.
 estimate_parasitics -global_routing
 global_route -start_incremental
+# Slew, load and setup first, on the same parasitics. route_8 left 40.7 ps of setup (81 endpoints, the
+# rx_queue write buffer's select nets) and 44 pins over the slew limit at sign-off (697 ps on one net
+# of u_tx_dll) after the repair on placement parasitics. The congestion that kept repair out of this
+# stage (runs/groute_3.rst) is gone since the lane template, so it is timed here and its cost recorded.
+# Off unless GROUTE_REPAIR is 1 (flow/config.mk).
+if {$::env(GROUTE_REPAIR)} {
+  set start [clock seconds]
+  puts "before repair at global route:"
+  report_worst_slack -max -digits 1
+  repair_design -slew_margin $::env(GROUTE_SLEW_MARGIN) -cap_margin $::env(GROUTE_CAP_MARGIN)
+  puts "repair_design at global route: [expr {[clock seconds] - $start}] s"
+  set start [clock seconds]
+  repair_timing -setup -skip_pin_swap -repair_tns 100 -setup_margin $::env(GROUTE_SETUP_MARGIN_PS)
+  puts "repair_timing -setup at global route: [expr {[clock seconds] - $start}] s"
+  puts "after repair at global route:"
+  report_worst_slack -max -digits 1
+}
 set delay_cells [get_lib_cells {*/HB?xp67_ASAP7_75t_R}]
 unset_dont_use $delay_cells
 set start [clock seconds]

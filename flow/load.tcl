@@ -113,6 +113,22 @@ proc legalize {args} {
   }
   if {$moved > 0} { puts "legalize: $moved region members moved inside their region boxes" }
 
+  # Cells of the units named in DENSE_UNITS get DENSE_PAD_SITES free sites to their left in place of
+  # CELL_PAD_SITES (flow/config.mk). New cells that repair adds at the top level keep the global padding.
+  if {[info exists ::env(DENSE_UNITS)] && $::env(DENSE_UNITS) ne ""} {
+    set dense {}
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      foreach unit $::env(DENSE_UNITS) {
+        if {[string match "$unit/*" $name]} {
+          lappend dense [sta::find_instance $name]
+          break
+        }
+      }
+    }
+    if {$dense ne {}} { set_placement_padding -instances $dense -left $::env(DENSE_PAD_SITES) -right 0 }
+    puts "legalize: [llength $dense] cells of $::env(DENSE_UNITS) padded by $::env(DENSE_PAD_SITES) sites"
+  }
   if {$members ne {}} { set_placement_padding -instances $members -left 0 -right 0 }
   detailed_placement {*}$args
 }

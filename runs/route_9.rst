@@ -52,3 +52,21 @@ margin on placement parasitics, and the slower global-route parasitics then took
 repair at global route repairs hold only, so nothing took the cell off again. The next pass repairs
 setup at global route first, where the buffer-removal move can take such a cell off, and then hold,
 which respects setup slack.
+
+The project's own checks on its final database
+----------------------------------------------
+
+``make checks`` (from ``make signoff``, ``build/checks``), on the routed parasitics of this database:
+
+- Gray buses: 18 of 18 found. At SS the worst bit-to-bit skew is 155.3 ps on lane 5's read pointer
+  (``core_clk`` to ``rx_clk5``), against 150: missed; the read pointers of lanes 1 to 6 stand at 139
+  to 155 ps, since their skew counts the ``core_clk`` insertion spread of their launching flops (late
+  spread alone 54 to 82 ps). Worst delay to the first synchronizer flop 234.5 ps (limit 500). At FF:
+  86.8 ps and 118.0 ps, met. The table per corner is ``build/checks/gray_slow.txt`` and
+  ``gray_fast.txt``, written by ``scripts/gray_buses.tcl``.
+- Clock trees: core_clk at SS 327.4 ps mean and 368.1 ps largest insertion (limit 350: missed), skew
+  75.9 ps; at FF 236.7 and 271.0 ps, skew 58.5 ps. Every other domain's skew is 7 to 32 ps.
+- SLVT share 23.3% (34,566 of 148,190 standard cells); lane slice density 44.9 to 45.7%; the scan
+  hold proof passes on 36 SDFH cells; reset-x passes (22 control bits, 398 samples); the scan shift
+  simulation passes on all 32 chains. Every bad-input case of these checks, of the bench-inside
+  runs and of the views failed as it must.

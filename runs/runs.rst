@@ -383,6 +383,28 @@ so every timing figure here is an estimate. Records of the runs are beside this 
      - 7,952 after the third iteration (50,677, 9,564 before)
      - not counted at landing
      - not summed
+   * - :doc:`route_9`
+     - 7d5bf42
+     - flow of 3af7319, unchanged: ``route_8`` rebuilt on a new machine, identical to the last digit; through the final database and the full ``signoff run`` (shift constraints of 14dd7f3)
+     - -36.1 at sign-off SS on routed parasitics (82 endpoints); -40.7 at global route
+     - -1.49 at sign-off SS
+     - met at sign-off (every mode and corner)
+     - -8.0 ps at FF in func (22 endpoints), -4.1 ps at FF in shift (2); met at SS and TT
+     - 0
+     - 7,952 after the third iteration (50,677, 9,564 before)
+     - 148,190 standard cells (``make checks``)
+     - not summed
+   * - :doc:`route_10`
+     - 7d5bf42
+     - two free sites beside the cells of u_rx_link and u_tx_lanes; slew, load and setup repair at global route; detailed route at 8 threads; sign-off timing only
+     - -14.3 at sign-off SS (4 endpoints); +5.2 at global route
+     - -0.04 at sign-off SS
+     - met at sign-off
+     - -18.2 ps at FF in func (57 endpoints), -8.4 ps at FF in shift (4)
+     - 0
+     - 8,857 after the third iteration (51,322, 9,865 before)
+     - not counted
+     - not summed
 
 Stage times
 -----------
@@ -397,35 +419,53 @@ before ``route_5`` did not record them.
      - ``route_5`` (8 threads, 12 for routing)
      - ``route_6``
      - ``route_8`` (new machine)
+     - ``route_9`` (rebuild of ``route_8``)
+     - ``route_10`` (beside ``route_9``)
    * - floorplan, macros, pins, scan swap, regions, grid
      - 5.2 min, 2.0 GB
      - 4.8 min, 2.0 GB
      - 2.7 min, 2.0 GB
+     - 2.5 min, 2.0 GB
+     - 2.7 min, 2.0 GB (synthesis copied)
    * - global placement, resizing, detailed placement
      - 12.5 min, 1.7 GB
      - 21.9 min, 1.7 GB
      - 6.4 min, 1.8 GB (synthesis 4.3 min before)
+     - 6.7 min, 1.4 GB (synthesis 4.3 min before)
+     - 7.3 min, 1.7 GB
    * - scan chains
      - 4.3 min, 1.4 GB
      - 3.8 min, 1.4 GB
      - 1.3 min, 1.5 GB
+     - 1.5 min, 1.5 GB
+     - 1.5 min, 1.5 GB
    * - clock tree
      - 12.1 min, 2.9 GB
      - 11.9 min, 2.8 GB (trunk)
      - 5.4 min, 2.9 GB (trunk)
+     - 5.7 min, 2.9 GB (trunk)
+     - 5.5 min, 2.9 GB (trunk)
    * - repair after the tree
      - 53.3 min, 3.0 GB
      - 22.5 min, 2.9 GB
      - 10.0 min, 3.0 GB
+     - 11.3 min, 3.0 GB
+     - 11.2 min, 3.0 GB
    * - global route with pin access
      - 21.7 min, 5.1 GB
      - 23.8 min, 5.1 GB
      - 19.8 min, 5.6 GB (hold repair included)
+     - 21.0 min, 5.6 GB (hold repair included)
+     - 28.2 min, 5.4 GB (slew, load, setup and hold repair)
    * - detailed route, two iterations
      - 107.0 min, 44.6 GB
      - running at landing
      - 56.4 min, 46.7 GB (three iterations)
+     - 63 min by its log, 46.4 GB sampled (three iterations; its ``.time`` file was lost, runs/route_9.rst)
+     - 124.7 min, 45.7 GB (three iterations at 8 threads, beside sign-off, swap in use)
    * - final database
      - 5.2 min, 2.1 GB
      - not reached
      - 2.5 min, 2.1 GB
+     - 2.3 min, 2.1 GB
+     - 2.9 min, 2.1 GB
