@@ -89,12 +89,14 @@ foreach {clock ports} $port_groups {
 # Functional inputs of scan flops
 # While scan_en is high a scan flop loads its scan input and ignores D (the cell's next-state function
 # with SE at 1 is SI alone, proved for every SDFH cell by scripts/scan_hold_proof.py, `make
-# check-scan-hold`), so no functional path into a scan flop's D carries anything in shift, whether it
-# starts in the flop's own domain or in another. Its hold check is dropped; its setup check stays. Every
-# scan path (into SI) keeps both checks.
-# The exception names only endpoints. An earlier form, one exception a clock from every other test
-# clock, started a path exception at each clock and made every clock-pin query of a timing session
-# about 300 times slower (2,000 register clock pins: 288 s against 0.9 s), so that sign-off's timing
-# took hours a corner in this mode (runs/route_9.rst).
-set_false_path -hold -to [get_pins -of_objects [get_cells [all_registers -cells] -filter "ref_name =~ SDFH*"] \
-  -filter "lib_pin_name == D"]
+# check-scan-hold`), so no functional path from a register into a scan flop's D carries anything in
+# shift, whether it starts in the flop's own domain or in another. Its hold check is dropped; its
+# setup check stays. Every scan path (into SI) and every path from an input port keeps both checks,
+# since a clocked port keeps its hold check.
+# The exception starts at the registers' clock pins, not at clocks. An earlier form, one exception a
+# clock from every other test clock, started a path exception at each clock and made every clock-pin
+# query of a timing session about 300 times slower (2,000 register clock pins: 288 s against under
+# 1 s), so that sign-off's timing took hours a corner in this mode; a form with no start point also
+# cut the hold of 698 input ports (runs/route_9.rst).
+set_false_path -hold -from [all_registers -clock_pins] \
+  -to [get_pins -of_objects [get_cells [all_registers -cells] -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == D"]

@@ -247,7 +247,9 @@ The drop in the chip's grid and bumps above them is the chip's share and adds to
 coarser than this, or off this phase, must be analysed with the block's current map at the top. The
 14 macros draw 20 mW together in the specification's figures (3 mW per 256x128, 1.5 mW per 128x64,
 1 mW per 64x64); sign-off adds the platform Liberty's clock-pin energy of the register files to that.
-The logic power comes from the activity of ``test=workload``.
+The logic power comes from the activity of ``test=workload``. On the routed database of ``route_9``
+sign-off's ``ir`` group read 2.22% (15.5 mV) on VDD and 2.73% (19.1 mV) on VSS at 182 mW, an
+estimate, since the macros' views are typical-only.
 
 Hand-off views
 --------------

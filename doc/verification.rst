@@ -313,14 +313,17 @@ Known weaknesses
   failed only on the 31 registers that the scan re-stitching fault changed (runs/signoff_2.rst).
 * In ``shift`` the one test clock is declared on each clock port under its own name
   (``test_core_clk``, ``test_rx_clk0`` and so on), with one waveform, so paths between domains are
-  timed as within one clock. Hold is not checked into any scan flop's D pin: with ``scan_en`` high
+  timed as within one clock. Hold is not checked from a register into any scan flop's D pin (paths
+  from input ports keep it, as a clocked port must): with ``scan_en`` high
   every scan flop loads its scan input. ``make check-scan-hold`` proves that from the Liberty function
   of every SDFH cell (SE high makes the next state SI, whatever D is), and the scan shift simulation
   shows every chain shifting with ``scan_en`` high. Every scan path (into SI) keeps both checks, and
   setup stays on D. Until ``route_9`` the exception covered only D paths from another domain, written
   as one exception a clock from every other test clock; that form made each clock-pin query of a
   timing session about 300 times slower, and sign-off's timing took hours a corner in ``shift``
-  (runs/route_9.rst). Hold on D paths inside a domain, which that form still checked, carries no
+  (runs/route_9.rst). The first rewrite named the D pins alone and so also cut the hold of 698 input
+  ports, which sign-off's ``constrained`` check failed on ``route_10``; the exception now starts at
+  the registers' clock pins. Hold on D paths inside a domain, which that form still checked, carries no
   more meaning in shift than across domains, by the same proof. In the first full run (``signoff_1``) these paths
   missed hold by up to 221 ps, since the flow repairs hold in ``func`` only. With these constraints
   ``signoff_2`` timed ``shift`` at TT only: -17.9 ps on 36 endpoints inside domains.
