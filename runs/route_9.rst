@@ -70,3 +70,62 @@ The project's own checks on its final database
   hold proof passes on 36 SDFH cells; reset-x passes (22 control bits, 398 samples); the scan shift
   simulation passes on all 32 chains. Every bad-input case of these checks, of the bench-inside
   runs and of the views failed as it must.
+
+The full sign-off run
+---------------------
+
+``make signoff JOBS=6 SIGNOFF_FLAGS="--record --release"`` first stopped at once (``SIGNOFF ERROR: CI
+and releases compare figures with the record; write it in a run of your own``), while its views and
+own checks ran on beside it (above). ``signoff run signoff/pcie_port.toml --out build/signoff/full
+-j 6 --record`` then ran on its own, beside ``route_10``'s detailed route.
+
+Its first start was stopped after 75 minutes: its ``shift`` SS timing session wrote its pulse-width
+rows at about 1,350 a minute, against 217,400 rows in all (``func`` TT had written the same number in
+under two minutes), so each ``shift`` corner would have taken over two hours. A scratch session on
+this pass's tree database found the cause in the shift constraints: the same clock-pin queries over
+2,000 register clock pins took 288 s with the hold exception written as one exception a clock from
+every other test clock, and 0.9 s with it naming the scan flops' D pins alone. The constraint was
+changed (14dd7f3, doc/verification.rst) and the run started again at 21:09; its ``shift`` SS timing
+session then took 8.5 minutes. Its verdicts::
+
+    PASS  lock, size, design (14), structure (7), bench (25), coverage (3), equiv (6), grid (7),
+          crossings (11), gatesim (24 of 24), mutants (2), rtl (7 of 7), placement (4),
+          parasitics (3), corners (11), power (13), ir (2: VDD 2.22%, VSS 2.73% at 182 mW)
+    OPEN  lvs          6 of 7: 480 shorts (VDD to VSS among them)
+    OPEN  drc          3 of 15
+    FAIL  electrical   1 of 13: slew at SS 697 ps on 43 pins, TT 464 ps on 14, FF 349 ps on 4, all in
+                       u_tx_dll; capacitance 23.35 fF against 23.04 on one pin in every mode and
+                       corner (no pending row named capacitance until this landing)
+    FAIL  slack        36 of 42: setup/func/SS -36.1 ps, 82 of 55,610 endpoints, TNS -1.491 ns;
+                       hold/func/FF -8.0 ps, 22 endpoints (u_rx_link framer rem_1 to rem_2);
+                       hold/shift/FF -4.1 ps, 2 endpoints (pair 0's write buffer into an SRAM's
+                       wdata); and three pending rows under which nothing fails any more
+                       (hold/func/TT, output_hold/shift/*, removal/shift/FF), removed at this landing
+    PASS  exceptions (3), sdc (32), macros (15), goals (2)
+          note: the false paths inside one clock at constraints/shift.sdc:99 need the project's
+          proof: scripts/scan_hold_proof.py (make check-scan-hold), passed in this pass
+    FAIL  constrained  18 of 19: port_hold, 698 ports timed for setup with hold cut: the first
+                       rewrite of the shift exception (14dd7f3) named the D pins with no start point,
+                       so paths from input ports lost hold too; fixed in cc5185a (the exception
+                       starts at the registers' clock pins), not yet judged by a full run
+    OPEN  clocks       68 of 70: clock-pin slew at TT 85.1 ps (at most 60) on
+                       u_tx_fifo/pipe_tx_data[175]/CLK, 6 of 27,175 pins, both modes
+    OPEN  routing      4 of 41: the router's 7,952 markers by rule (M2 end-of-line keep-out 2,064,
+                       V3 cut spacing 259, V4 225, M3 end-of-line keep-out 446 and more)
+    N/A   levels, faults, record (14 figures written to runs/signoff.csv), frozen, antenna, rebuilt
+    SIGNOFF FAIL pcie_port (not signed off): 21 passed; failed: slack, electrical, constrained;
+          open: routing, drc, lvs, clocks
+
+Figures written (``runs/signoff.csv``): synthesis cells 135,880, die area 47,534 um2, cell area
+23,314 um2, wire length 1,442,500 um, power 182.0 mW, setup slack -0.036 ns, hold slack -0.008 ns,
+112,690 timed endpoints, 24 exceptions covering 29,311 endpoints. The run took 8,749 s (2 h 26 min)
+at ``-j 6``; the exceptions audit of each mode at SS took about 40 minutes of it, one after the
+other. IR drop: VDD 2.22% (15.5 mV), VSS 2.73% (19.1 mV) at 182 mW, static, from the 385 feed
+points of the chip-grid model.
+
+Setup at TT +297.9 ps and hold at TT +21.8 ps in ``func`` (the worst paths of
+``timing/func/TT/setup.rpt`` and ``hold.rpt``).
+
+The slew misses are the loads of a few ``u_tx_dll`` nets, each one OR3x1 driving two loads 170 um
+apart (for example ``u_tx_dll/_05846_``, x 129 to 301 um): nothing in the flow bounds wire length,
+and the repair on placement parasitics saw them under its 20% margin.

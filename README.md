@@ -11,27 +11,29 @@ scrambled and handed to the PHY on `tx_clk`. The specification is in [doc/](doc/
 
 ![Design after detailed routing](runs/layout_route.png)
 
-The design after detailed routing (run `route_8`, commit a238661, RTL 7d5bf42; fill,
-taps and wires not drawn), cells coloured by module as the legend gives: receive macros in the
-north-west, replay macros in the north-east, eight lane slices in lane order along the south edge.
-Written by `make picture` (`scripts/layout_picture.py`) from the final database.
+The design after detailed routing (run `route_8`, commit a238661, RTL 7d5bf42, rebuilt identically as
+`route_9`; fill, taps and wires not drawn), cells coloured by module as the legend gives: receive
+macros in the north-west, replay macros in the north-east, eight lane slices in lane order along the
+south edge. Written by `make picture` (`scripts/layout_picture.py`) from the final database.
 
 ## Targets and results
 
 Figures name the run and the commit they come from. Timing and power rest on the typical-only macro
 views, so every timing, power and IR figure is an estimate. The design is flat, so its sign-off
-timing is flat timing: one netlist, one set of parasitics, no block models. The newest routed
-database is `route_8` (the flow of a238661 on RTL 7d5bf42, [runs/route_8.rst](runs/route_8.rst)); its detailed route ended
-with 7,952 violations after three iterations, so its timing includes the detours of an unfinished
-route. Its full `signoff run` had not ended at this landing: rows that name `route_5` were not yet
-reported on `route_8`.
+timing is flat timing: one netlist, one set of parasitics, no block models. The figures below come
+from `route_9` ([runs/route_9.rst](runs/route_9.rst)): `make route` at 3af7319 on RTL 7d5bf42, which
+rebuilt `route_8` to the last digit, then `make final gds spef`, the full `signoff run` with
+`--record` (runs/signoff.csv) and the views and own checks of `make signoff`, with the shift
+constraints of 14dd7f3. Its detailed route ended with 7,952 violations after three iterations, so its
+timing includes the detours of an unfinished route. The flow at this commit rebuilds the same
+database: what `route_10` tried is off by default.
 
 | target | required | measured | run, commit |
 |---|---|---|---|
-| setup in `func` at SS | WNS 0 at sign-off | core_clk -36.1 ps at SS on 5 endpoints (rx_queue first stage into pair 1's write buffer); TT and FF not reported at this landing | route_8 sign-off timing (a238661) |
-| hold in `func` | met | met at SS (+30.0 ps) on `route_8`; FF not reported at this landing (`route_5`: -47.1 ps at FF) | route_8 sign-off timing (a238661) |
-| timing in `shift` | met | setup and hold met at SS (+30.0 ps hold) and TT (+13.3 ps); FF not reported at this landing | route_8 sign-off timing (a238661) |
-| slew | at most 320 ps on data pins | 697 ps at SS on `u_tx_dll/_20842_/A1`, 44 pins over at SS | route_8 sign-off timing reports (a238661) |
+| setup in `func` at SS | WNS 0 at sign-off | core_clk -36.1 ps at SS on 82 endpoints (TNS -1.49 ns; rx_queue first stage into pair 1's write buffer, through a hold delay cell on a shared select net); met at TT (+297.9 ps) and FF; `route_10`, with setup repair at global route: -14.3 ps on 4 | route_9 sign-off (3af7319, 14dd7f3); route_10 |
+| hold in `func` | met | -8.0 ps at FF on 22 endpoints (framer); met at SS and TT (+21.8 ps) | route_9 sign-off |
+| timing in `shift` | met | setup met at every corner; hold met at SS and TT, -4.1 ps at FF on 2 endpoints (write buffer into an SRAM's data pin); output hold and removal met | route_9 sign-off |
+| slew and load | at most 320 ps on data pins; Liberty's load limits | 697 ps at SS on 43 pins, 464 ps at TT on 14, 349 ps at FF on 4, all in `u_tx_dll` (one OR3x1 driving two loads 170 um apart); one pin at 23.35 fF against 23.04 | route_9 sign-off |
 | receive throughput (workload run) | at least 230 Gb/s | 238.3 Gb/s | bench, 811cf44 |
 | lane pins to Ack/Nak decision | at most 24 core cycles | 23.23 cycles at most (mean 19.20, 7,172 TLPs) at -5,300 ppm and 23.06 (mean 19.23, 7,166 TLPs) at +5,300 ppm, from the first lane to carry a bit of a TLP's last DW to the decision in `rx_dll`, taken by a checker bound inside the design outside sign-off ([doc/ppm_skew.rst](doc/ppm_skew.rst)); 31.6 cycles to the Ack DLLP at the pins, against 40 | test=skew at +-5300 ppm, `make ppm-skew`, 40c8189 |
 | skew run: 5,300 ppm and 5 ns of lane skew | every TLP delivered | passes at +5,300 ppm (30.6 us simulated, 7,166 TLPs received and 5,952 sent) and -5,300 ppm (100.7 us, 7,172 and 5,877, the partner's elastic buffer within 224 to 320 of 512 bits for 100.4 us); no error, Nak or replay | test=skew, 40c8189 |
@@ -39,77 +41,75 @@ reported on `route_8`.
 | SRAMs | 14 | 2 x 256x128, 4 x 128x64, 8 x 64x64 | |
 | elastic FIFO depth | 8 to 16, at least 14 for 5 ns of skew | 16; peak fill 12 rows in the skew runs | test=skew, `make ppm-skew`, 40c8189 |
 | die area | at most 47,600 um2 | 306.18 x 155.25 um = 47,534 um2, the 301.86 x 150.93 um core fixed at the RTL freeze (54.1% starting utilization on 7d5bf42) | route_6 floorplan (e4b9f4e) |
-| SLVT share | at most 35% | 23.8% of standard cells (34,823 of 146,143) | route_5, `make checks` |
-| lane slice density | at most 70% | 44.4 to 45.5% per slice | route_5, `make checks` |
-| core_clk insertion delay | at most 350 ps | routed, stock tree (`route_5`): 347.4 ps mean, 391.2 ps largest at SS (missed), 276.3 ps largest at FF; with the trunk (`route_6`) 288.0 ps mean and 324.6 ps largest at SS on global-route parasitics, not yet routed | route_5, `make checks`; route_6 at global route |
-| skew per domain | at most 80 ps | core_clk 72.3 ps at SS and 63.5 at FF routed (`route_5`); rx_clk 19.6 to 24.9, tx_clk 32.0, apb_clk 5.7; 68.8 ps at SS on `route_6` at global route | route_5, `make checks`; route_6 at global route |
-| Gray bus skew and delay at SS and FF | at most 150 ps and 500 ps | all 18 buses pass on routed parasitics: worst skew 136.6 ps and delay 198.1 ps at SS, 70.7 and 100.5 ps at FF (lane 0 missed at 364.8 ps in `route_4`) | route_5, `make checks` |
-| static IR drop | at most 3% per rail | VDD 1.88% (13.2 mV), VSS 2.33% (16.3 mV) at TT with 177.7 mW (96.3 mW of it the macros), fed where the chip's grid lands on our M9 straps (doc/specification.rst, Power feed points) | route_5 sign-off power and ir (5bd7f31) |
-| line and branch coverage | at least 90% each | 98.9% of lines, 98.0% of branches | sign-off coverage, 811cf44 |
-| mutants caught | 26 of 30 and 14 of 20 | 30 of 30 and 18 of 20 | sign-off mutants, 811cf44 |
-| no control output unknown after reset | none | none of 22 control bits unknown over 398 samples on the final netlist (`make reset-x`) | signoff_2 (ce8d130) |
-| scan shift through every chain | every bit as expected | 33,113 bits on 32 chains as expected on the final netlist (`make scan-shift`) | signoff_2 (ce8d130) |
+| SLVT share | at most 35% | 23.3% of standard cells (34,566 of 148,190) | route_9, `make checks` |
+| lane slice density | at most 70% | 44.9 to 45.7% per slice | route_9, `make checks` |
+| core_clk insertion delay | at most 350 ps | routed, with the trunk: 327.4 ps mean and 368.1 ps largest at SS (missed), 271.0 ps largest at FF | route_9, `make checks` |
+| skew per domain | at most 80 ps | core_clk 75.9 ps at SS and 58.5 ps at FF; rx_clk 25.2 to 28.8, tx_clk 31.5, apb_clk 7.3 at SS | route_9, `make checks` |
+| Gray bus skew and delay at SS and FF | at most 150 ps and 500 ps | 18 buses on routed parasitics; at SS worst skew 155.3 ps on lane 5's read pointer (missed; lanes 1 to 6 at 139 to 155 ps) and delay 234.5 ps; at FF 86.8 and 118.0 ps; one table per corner, `make checks` (`scripts/gray_buses.tcl`) | route_9, `make checks` |
+| static IR drop | at most 3% per rail | VDD 2.22% (15.5 mV), VSS 2.73% (19.1 mV) with 182 mW in all, fed where the chip's grid lands on our M9 straps (doc/specification.rst, Power feed points); macros at their stated power | route_9 sign-off power and ir |
+| line and branch coverage | at least 90% each | passes, 3 of 3 items (98.9% of lines, 98.0% of branches at 811cf44) | route_9 sign-off coverage |
+| mutants caught | 26 of 30 and 14 of 20 | passes, 2 of 2 items; one survivor in `rx_queue` (doc/verification.rst) | route_9 sign-off mutants |
+| no control output unknown after reset | none | none of 22 control bits unknown over 398 samples on the final netlist (`make reset-x`) | route_9 |
+| scan shift through every chain | every bit as expected | all 32 chains as expected on the final netlist (`make scan-shift`) | route_9 |
 
 ## Status
 
-The design is not signed off. The last full `signoff run` was `signoff_1`
-([runs/signoff_1.rst](runs/signoff_1.rst)); since then sign-off has run by groups (`--only`, each with
-its own `--out`) on the routed databases of `route_4` and `route_5`. Every miss is listed in
-[signoff/pending](signoff/pending) with its figure and run.
+The design is not signed off. The last full `signoff run` is `route_9`'s
+([runs/route_9.rst](runs/route_9.rst)), on the database that `make signoff` builds at this commit;
+its verdict is SIGNOFF FAIL: 21 groups pass; slack, electrical and constrained fail; routing, drc, lvs
+and clocks are open (every miss of theirs on the pending list). Every miss is listed in [signoff/pending](signoff/pending) with its figure
+and run. Release 1.0 is not marked: `signoff run --release` has not run on this database, and with
+checks failing it could not pass.
 
-The RTL froze at ce8d130. One change has been made since, for the EDB case below, with its test and
-its row (D6) in the review table: the RTL of 7d5bf42. The outline joined the locked limits at the
-freeze, so the floorplan now keeps the 301.86 x 150.93 um core as numbers.
+The RTL froze at ce8d130. One change has been made since, for the EDB case, with its test and its row
+(D6) in the review table: the RTL of 7d5bf42. The outline joined the locked limits at the freeze, so
+the floorplan keeps the 301.86 x 150.93 um core as numbers.
 
-Closed since the first full pass, each with its run:
-- The EDB token after a TLP that ends at DW 7 with a good LCRC is now seen: the verdict waits for DW 0
-  of the next word, the TLP is discarded as bad and Naked (PCI Express Base Specification, Data Link
-  Layer, handling of received TLPs). `test=replay` and the rxll unit vectors failed on the old RTL and
-  pass; three of the four surviving mutants are killed (30 of 30 and 18 of 20, 811cf44). The fourth,
-  in `rx_queue`, is argued in doc/verification.rst but not proved equivalent, and a `tx_fifo` mutant
-  that a stalled run used to hide has no test yet.
-- The scan re-stitching fault: sign-off's equiv passes on the global-route database of `route_5`
-  ([runs/route_5.rst](runs/route_5.rst)).
-- Static IR drop: 1.88% and 2.33% on `route_5` with the chip-grid feed model, which
-  doc/integration.rst states as the boundary at which the block's 3% is measured.
-- Setup met on every clock at SS, TT and FF in `func`, and at SS and TT in `shift`, in the sign-off
-  timing reports of the routed `route_5` database, for the first time (the lane template, the SRAM clock buffers at the
-  pin and the repair margins). That `signoff run` had not finished its `shift` FF corner at this
-  landing, so its verdict is not in.
-- Gray buses on routed parasitics (`route_5`): all 18 pass at SS and FF, worst skew 136.6 ps at SS
-  against 150. core_clk skew on routed parasitics: 72.3 ps at SS and 63.5 ps at FF.
-- Hand-off views: `make check-views` reads each view back with the tool that consumes it (LEF and
-  Liberty in a small top timed in OpenROAD, each SDC alone with the netlist and SPEF, the GDS in
-  KLayout), and `make readback-cases` shows each check failing on a bad input. It found that the
-  handed `shift` SDC left the registers behind clock gates unclocked; the view script now holds the
-  scan flops' SE pins instead. The integration notes give the pin map by edge (`make pin-map`).
+Passing on `route_9` in the full run: lock, size, design, structure, bench (25 items), coverage,
+equiv, rtl (every register matched on the routed netlist), crossings, gatesim (24 of 24), mutants,
+grid, placement, parasitics, corners, power and ir (VDD 2.22%, VSS 2.73%), exceptions, sdc, macros and goals. Also passing: the views and their read-back
+(`make check-views`, each check failing on its bad input), the SLVT share, slice density, the scan
+hold proof, reset-x, scan shift, the bench runs with checkers inside the design and every bad-input
+case of the own checks.
+
+Closed this session:
+- Sign-off's `shift` timing took over an hour a corner, and did not finish in the `route_8` run: the
+  shift constraints' hold exception on scan flops' D pins was written as one exception a clock from
+  every other test clock, which made each clock-pin query of a timing session about 300 times slower
+  (288 s against 0.9 s on 2,000 pins). It now names the D pins only (14dd7f3), by the same Liberty
+  proof; a `shift` corner takes about 8 minutes, and the full run took 2 h 26 min at `-j 6`, most of it in the exceptions audit of each mode at SS
+  (about 40 minutes each).
+- The flow repeats at a fixed thread count: `route_9` rebuilt `route_8` on a new machine to the last
+  digit (global route, the router's markers).
+- Equivalence on the tree stage's database before detailed routing (`--only equiv -D
+  database=4_3_cts_repair`): passes in 68 s.
 
 Open, in the order that closure takes them:
-- Detailed routing: 7,952 violations after three iterations on `route_8` (12,737 on `route_5`), in
-  56 minutes at 12 threads and 46.7 GB resident (swap in use). Legalizing the lane members inside
-  their slices removed the lane band's corner piles; the rest sit in the framer of `u_rx_link` and
-  in `u_tx_lanes`, where the signal pins are densest. DRC and LVS fail with the routing. The router
-  does not fit the 48 GB machine without swap, and the cause is not found. The flow to the final
-  database took 1 h 51 min on `route_8`.
-- core_clk insertion: the trunk of `route_6` gives 324.6 ps latest and 68.8 ps skew at SS on
-  global-route parasitics (405.1 ps with the stock tree of `route_5`); the limit is judged on the
-  routed database, which `route_6` had not reached. Its fresh review (T1 to T8 in
-  doc/design_review.rst) left five cases open: gate branches of unmatched length, the feed level of
-  large gates, the port registers' leaves, scan links between leaves, and the routed margin.
-- Hold on routed parasitics: the ECO stage (`make eco`) is written and has not run, and is not yet an
-  input of `make final`. Of the 4,702 hold buffers of `route_5` at global route, 2,082 sit in front of
-  the SRAMs of the receive queues and the replay buffer, whose clock pins are among the latest sinks of
-  the stock tree (a replay macro's is the latest at SS); with the trunk the hold buffers fell to 3,860
-  (`route_6`).
-- `rtl` passes on `route_8` except for its pending row, which is removed at this landing.
-- The release run within six hours: on `route_5` the flow took about 3.8 hours to the final database
-  (repair after the tree 53 min, detailed route 107 min) and the sign-off groups ran beside it; the
-  full `signoff run` has not run since `signoff_1` (2.6 hours). `make signoff` now runs the views and
-  the own scripts beside it.
-- CI time: measured per target from this landing on (`.ci/run` prints each target's time and the
-  count of targets run).
+- Detailed routing: 7,952 violations after three iterations (`route_9`); DRC and LVS fail with them
+  (480 shorts). Two free sites beside the cells of the receive link and transmit lanes, where most
+  markers sit, gave 8,857 (`route_10`), so the markers follow the wires over those units rather than
+  the cells' pin spacing. The router holds 46 to 48 GB at 12 threads and peaks at 46.8 GB at 8
+  threads as well, so it does not fit the 48 GB machine without swap; the cause is not found.
+- Setup at SS, -36.1 ps on 82 endpoints: a hold delay cell on the rx_queue write buffer's select net.
+  Slew, load and setup repair at global route (`GROUTE_REPAIR=1`, `route_10`) took it to -14.3 ps on
+  4 endpoints but made hold at FF worse (-18.2 ps on 57).
+- Hold at FF, -8.0 ps in `func` and -4.1 ps in `shift`: the ECO stage (`make eco`), which would repair
+  on extracted parasitics, does not route yet (runs/route_7.rst), and is not an input of `make final`.
+- Slew: 43 pins at SS in `u_tx_dll`, loads of nets that one OR3x1 drives over 170 um; repair on
+  global-route parasitics does not see them (`route_10` still has 32), so the next pass bounds wire
+  length in repair.
+- core_clk insertion 368.1 ps largest at SS (350) and the Gray read pointers of lanes 1 to 6 at 139 to
+  155 ps of skew at SS (150): both follow the core_clk tree's spread.
+- `constrained` failed on `route_9` (698 input ports with their hold cut in `shift`): the first
+  rewrite of the shift exception named the D pins alone. It now starts at the registers' clock pins
+  (cc5185a), which keeps port hold in a scratch session; sign-off's timing group on it
+  (`--only timing --out build/signoff/timing_fix`) was still running at this landing.
+- Clock-pin slew at TT: 85.1 ps (at most 60) on 6 of 27,175 pins, the tx_clk leaves of the transmit
+  FIFO's output register.
 - Known weaknesses and what the bench does not test yet are listed in
   [doc/verification.rst](doc/verification.rst).
+
+CI: the last landing's CI took 1,073 s (17.9 minutes), under the aim of 20.
 
 ## Using it
 
@@ -139,9 +139,10 @@ model` only). `build/` holds every generated file and is never committed.
 CI (`.ci/run`) installs pytest from PyPI (and GNU time from Debian where it is missing) and runs the
 targets of `make ci`, the flow through global placement in the background beside the bench, mutants,
 unit benches and model tests. It prints each target's time and ends with the count of targets that
-passed. The last landing's CI took 27.8 minutes (1,665 s); the aim is 20.
+passed. The last landing's CI took 17.9 minutes (1,073 s); the aim is 20.
 
-Detailed routing held 44.6 GB resident at 12 threads on `route_5` (runs/route_5.rst), and swap was in
-use beside the other runs of the session; on a machine of 48 GB add swap before `make route`. The flow
-to the final database took about 3.8 hours on `route_5`, synthesis included. The last full `signoff run` took 2.6 hours
-(`signoff_1`); its timing groups alone ran over an hour on `route_5`.
+Detailed routing holds 46 to 48 GB at 12 threads (`route_9`) and peaks at 46.8 GB at 8 threads
+(`ROUTE_THREADS=8`, `route_10`): on a machine of 48 GB add swap (32 GB served) before `make route`.
+The flow to the routed database took 1 h 50 min on `route_9` (8 threads a stage, 12 for routing),
+synthesis included, and GDS, parasitics and the final stage about 6 minutes more. The full `signoff
+run` on it took 2 h 26 min at `-j 6`, with the views and own checks beside it.
