@@ -72,7 +72,7 @@ grid, placement, parasitics, corners, power and ir (VDD 2.22%, VSS 2.73%), excep
 hold proof, reset-x, scan shift, the bench runs with checkers inside the design and every bad-input
 case of the own checks.
 
-Closed this session:
+Closed since `route_8`:
 - Sign-off's `shift` timing took over an hour a corner, and did not finish in the `route_8` run: the
   shift constraints' hold exception on scan flops' D pins was written as one exception a clock from
   every other test clock, which made each clock-pin query of a timing session about 300 times slower
