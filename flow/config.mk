@@ -103,8 +103,8 @@ export GROUTE_HOLD_MARGIN_PS = 15
 # Slew, load and setup repair at global route, ahead of the hold repair there (1 on, 0 off), and its
 # margins. route_10 (on) met setup on every clock at global route where route_9 (off) left -40.7 ps,
 # and gave -14.3 ps at sign-off against -36.1 ps, but its hold at FF was worse (runs/route_10.rst);
-# the release database route_9 was built with it off, which this default repeats
-export GROUTE_REPAIR ?= 0
+# route_9 was built with it off; route_11 turns it on
+export GROUTE_REPAIR ?= 1
 export GROUTE_SLEW_MARGIN = 10
 export GROUTE_CAP_MARGIN  = 10
 export GROUTE_SETUP_MARGIN_PS = 10
@@ -112,9 +112,17 @@ export GROUTE_SETUP_MARGIN_PS = 10
 # and in ps of setup slack, against the slower global-route parasitics (runs/groute_7.rst). With the lane
 # template, a scratch pass met setup on every clock at global route with them (runs/place_6.rst).
 # Hold is left at its margin of 10 ps: -20.1 ps at FF on 132 endpoints there, for the ECO round.
-export REPAIR_SLEW_MARGIN = 20
-export REPAIR_CAP_MARGIN  = 20
+# At 20% slew and load margins, route_9 and route_10 still left routed slews of 322 to 376 ps (limit 320)
+# on nets of 55 to 87 um driven by x1 cells (u_apb_regs, u_lane_deskew, u_rx_queue), which placement
+# parasitics put at 210 to 246 ps, and a load of 23.35 fF against 23.04: the routed wires read up to 1.55
+# times the estimate. Slew margin 35% (a 208 ps target) and load margin 30% cover that ratio.
+export REPAIR_SLEW_MARGIN = 35
+export REPAIR_CAP_MARGIN  = 30
 export SETUP_MARGIN_PS    = 50
+# Constant nets that span more than this get a tie cell beside their loads ahead of repair
+# (flow/tie_constants.tcl): route_9's worst slews, 697 ps at SS, were on such nets, which repair_design
+# does not touch
+export TIE_SPAN_UM = 20
 # Leaf balancing ahead of repair (flow/clock_balance.tcl): leaves more than the target ahead of the latest
 # sink get one SLVT BUFx4 per step of the gap. A one-round trial at 70 ps and 25 ps steps took core_clk
 # skew from 106.9 to 80.5 ps on the cts_2 tree (runs/cts_2.rst).
@@ -136,4 +144,8 @@ export DETAIL_ROUTE_ITERATIONS = 3
 # ECO round on the routed database (flow/eco.tcl): hold margin on extracted parasitics, and the
 # router's iterations, which also go on with the violations that the routing stage left
 export ECO_HOLD_MARGIN_PS = 5
+# Slew and load margins of the ECO's repair on extracted parasitics, in percent, against sign-off's own
+# extraction of the same wires
+export ECO_SLEW_MARGIN = 5
+export ECO_CAP_MARGIN  = 5
 export ECO_ROUTE_ITERATIONS = 3

@@ -3,6 +3,7 @@ source $::env(REPO_DIR)/flow/load.tcl
 source $::env(REPO_DIR)/flow/clock_report.tcl
 source $::env(REPO_DIR)/flow/lane_slices.tcl
 source $::env(REPO_DIR)/flow/clock_balance.tcl
+source $::env(REPO_DIR)/flow/tie_constants.tcl
 
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_wire_rc -clock -layer M5
@@ -20,6 +21,10 @@ estimate_parasitics -placement
 # Repair here works on placement parasitics, and global routing made the same netlist 150 to 250 ps
 # slower: weak drivers left on nets of 20 to 30 fF, with slews of 200 to 490 ps, on paths that had
 # slack here (runs/groute_7.rst). Hence margins on slew, load and setup slack.
+# Constant nets first: repair_design does not touch them (flow/tie_constants.tcl)
+tie_constant_nets $::env(TIE_SPAN_UM)
+read_sdc $::env(REPO_DIR)/constraints/func.sdc
+estimate_parasitics -placement
 set start [clock seconds]
 repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
 puts "repair_design: [expr {[clock seconds] - $start}] s"

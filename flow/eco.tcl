@@ -1,11 +1,15 @@
 # ECO on the routed database: timing repair on extracted parasitics, then the touched nets are routed again.
 # One round: extraction of the routed wires, setup and hold repair, legalization of the new and resized
 # cells only, the wires of every net whose pins moved or changed destroyed, incremental global routing,
-# access points for the new cells, and detailed routing. The router works from the routed wires, so its
-# iterations also go on repairing the violations that the routing stage left. Fill is the final stage's.
+# access points for the new cells, and detailed routing. The router keeps every net that still has its
+# wires: its first three iterations route only the nets without wires (incremental mode), so the
+# violations that the routing stage left elsewhere stay as they were. On route_9's database its first
+# iteration reported no violation by 20% of its work; an earlier form of this script on route_5's
+# database had reported 2.7 million by 30%, for a cause that was not found. Fill is the final stage's.
 source $::env(REPO_DIR)/flow/load.tcl
 source $::env(REPO_DIR)/flow/clock_report.tcl
 source $::env(REPO_DIR)/flow/lane_slices.tcl
+source $::env(REPO_DIR)/flow/tie_constants.tcl
 
 set ::clock_tree_built 1
 read_sdc $::env(REPO_DIR)/constraints/func.sdc
@@ -32,9 +36,12 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
-# Slew, load and fanout on the routed wires first: route_5 left one pin at 653 ps of slew at SS
-# (u_tx_dll, limit 320) that the repair on global-route parasitics had not seen
-repair_design
+# Constant nets that span more than TIE_SPAN_UM get a tie cell beside their loads (flow/tie_constants.tcl);
+# route_9's 697 ps of slew at SS were on such nets in u_tx_dll, which repair_design does not touch
+tie_constant_nets $::env(TIE_SPAN_UM)
+read_sdc $::env(REPO_DIR)/constraints/func.sdc
+# Slew, load and fanout on the routed wires, with a small margin against sign-off's own extraction
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
 repair_timing -setup -skip_pin_swap -repair_tns 100
 set delay_cells [get_lib_cells {*/HB?xp67_ASAP7_75t_R}]
 unset_dont_use $delay_cells
@@ -59,6 +66,10 @@ foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement
 
 set touched {}
+foreach name $::tie_touched_nets {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} { dict set touched $name $net }
+}
 set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
