@@ -108,7 +108,7 @@ $(eval $(call stage,5_2_route,$(RESULTS)/5_1_global_route.odb,detail_route.tcl))
 # ECO round on the routed database: repair on extracted parasitics, then only the touched nets routed
 # again (the router's first three iterations leave every net that kept its wires alone). It is the final
 # stage's input (runs/route_11.rst).
-$(eval $(call stage,5_3_eco,$(RESULTS)/5_2_route.odb,eco.tcl clock_report.tcl lane_slices.tcl tie_constants.tcl,$(BOTH_CORNERS)))
+$(eval $(call stage,5_3_eco,$(RESULTS)/5_2_route.odb,eco.tcl clock_report.tcl lane_slices.tcl tie_constants.tcl gray_groups.tcl gray_leaves.tcl,$(BOTH_CORNERS)))
 $(eval $(call stage,6_final,$(RESULTS)/5_3_eco.odb,final.tcl clock_report.tcl))
 
 # Pin access (in global routing) and detailed routing are most of the run time, so they take twelve

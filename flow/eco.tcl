@@ -10,6 +10,8 @@ source $::env(REPO_DIR)/flow/load.tcl
 source $::env(REPO_DIR)/flow/clock_report.tcl
 source $::env(REPO_DIR)/flow/lane_slices.tcl
 source $::env(REPO_DIR)/flow/tie_constants.tcl
+source $::env(REPO_DIR)/flow/gray_groups.tcl
+source $::env(REPO_DIR)/flow/gray_leaves.tcl
 
 set ::clock_tree_built 1
 read_sdc $::env(REPO_DIR)/constraints/func.sdc
@@ -36,6 +38,8 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+# Each Gray bus's source flops on one clock leaf (flow/gray_leaves.tcl), ahead of the repair
+set gray_clock_nets [join_gray_launch_leaves $block]
 # Constant nets that span more than TIE_SPAN_UM get a tie cell beside their loads (flow/tie_constants.tcl);
 # route_9's 697 ps of slew at SS were on such nets in u_tx_dll, which repair_design does not touch
 tie_constant_nets $::env(TIE_SPAN_UM)
@@ -66,7 +70,7 @@ foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement
 
 set touched {}
-foreach name $::tie_touched_nets {
+foreach name [concat $::tie_touched_nets $gray_clock_nets] {
   set net [$block findNet $name]
   if {$net ne "NULL"} { dict set touched $name $net }
 }
