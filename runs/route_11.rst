@@ -1,0 +1,77 @@
+Eleventh pass: constant nets tied, wider repair margins, repair at global route, and the ECO stage
+==================================================================================================
+
+What ``route_9``'s sign-off left, read again
+---------------------------------------------
+
+- The worst slews, 697 ps at SS against 320 on the loads of ``u_tx_dll/_20672_`` (an OR3x1 at x 126.5 um
+  driving an OA21x2 and an AO32x1 at x 296 to 297 um), had been on the database since global placement
+  and no repair had touched them. STA on the tree stage's database (``4_3_cts_repair.odb``, placement
+  parasitics) put the net at 533.6 ps, but ``report_checks`` finds no path through it: walking back
+  from the OR3x1, all three inputs are logic 0, from AO22 and AO222 gates whose other inputs come
+  from seven BUFx2 of one ``TIELOx1`` in ``u_rx_link/u_dll``. The net is constant in every mode. Synthesis
+  keeps the module boundaries, so the constant that ``u_rx_link`` drives into ``u_tx_dll`` is not
+  propagated there, and ``repair_design`` leaves a net with a constant value alone, while sign-off
+  checks its slew like any other. Thirteen such nets span more than 20 um (seven in ``u_tx_dll``, six
+  in ``u_rx_link/u_lcrc``).
+- The other slews over the limit (322 to 376 ps in ``route_9`` and ``route_10``, in ``u_apb_regs``,
+  ``u_lane_deskew`` and ``u_rx_queue``) are on ordinary nets of 55 to 87 um driven by x1 cells, which
+  placement parasitics put at 210 to 246 ps: under the 256 ps that the 20% margin after the tree asked
+  for. The routed wires read up to 1.55 times the estimate, and global-route parasitics did not show
+  them either (``route_10`` repaired there and still had them).
+- Hold at FF and the last setup misses need parasitics of the routed wires, which only the ECO stage
+  has.
+
+Changes (commits 2877003 and the next)
+--------------------------------------
+
+1. ``flow/tie_constants.tcl``: with the functional constraints' case analysis lifted (so that only
+   constants that hold in every mode count), each net whose driver is a logic gate with a constant
+   value and whose pins span more than ``TIE_SPAN_UM`` (20 um) gets a tie cell of the same value at
+   the mean position of its loads; the gates that then drive nothing are removed back through their
+   inputs. It runs in the repair after the tree and again in the ECO stage. On the tree database it
+   tied 13 nets and removed 84 gates, and the slew and load report on placement parasitics came out
+   empty (14 pins over before).
+2. Slew and load margins of the repair after the tree: 35% and 30% (from 20% and 20%), to cover the
+   measured 1.55 ratio. It inserted 904 buffers in 399 nets and resized 75 cells, in 54 s.
+3. Slew, load and setup repair at global route on (``GROUTE_REPAIR = 1``, tried in ``route_10``).
+4. The ECO stage (``flow/eco.tcl``) becomes the final stage's input, and it moves each Gray bus's source
+   flops onto the clock leaf that clocks most of them (``flow/gray_leaves.tcl``): on ``route_9`` and on
+   this pass, 25 source flops of 17 buses sat on a second leaf (four bits of each read pointer on one
+   leaf of the FIFO's gated take clock, the fifth on the next).
+
+The pass starts from ``route_9``'s tree database (``4_2_cts.odb``): the flow's files changed since
+``route_9`` only where they do not act at the defaults (``DENSE_UNITS`` empty, ``GROUTE_REPAIR`` read
+at global route), so the stages before the repair after the tree were not run again and their stamps
+were rewritten for the present files. 8 threads a stage, 12 for global and detailed routing and the
+ECO stage.
+
+The ECO stage tried on route_9's routed database
+------------------------------------------------
+
+Before this pass, ``flow/eco.tcl`` (with the tie step, 5% slew and load margins) ran on ``route_9``'s
+``5_2_route.odb`` in a scratch folder at 6 threads, beside this pass's tree repair. Its extraction
+gave the sign-off figures to the digit::
+
+    before:  core_clk setup slow -36.1 ps (82 endpoints, TNS -1,491.1)   hold fast -8.0 ps (22)
+    after the repair, touched nets estimated:
+             core_clk setup slow  +4.8 ps                                hold fast +5.1 ps
+
+37 buffers for 35 slew and 7 load misses, 82 endpoints of setup repaired, 67 hold buffers; 137 cells
+new, moved or resized and the wires of 166 nets destroyed; 247 nets through incremental global
+routing. Its detailed routing reported no violation by 20% of its first iteration (the earlier form of
+the stage on ``route_5`` had reported 2.7 million by 30%), but the router then held 42 GB at 6 threads
+and, beside this pass's global route, pushed the machine into swap; it was stopped to leave the memory
+to this pass's detailed route.
+
+The router's memory
+-------------------
+
+The same scratch folder ran ``detailed_route`` on ``route_9``'s routed database with no net changed:
+its first iteration (the incremental mode, which routes only nets without wires) reported no
+violation and routed nothing, yet the process grew from 5.3 GB after track assignment to 21.3 GB by
+10% of the iteration and 43.0 GB by 20%, as a full routing iteration does (16.5 GB at 10% in
+``route_9``). With ``GLIBC_TUNABLES=glibc.malloc.arena_max=2`` it held 21.7 GB at 10% (and ran three
+times slower). So the memory is not the routing work and not the allocator's arenas: it grows with
+the router's work units visited, whatever they route. Its cause inside the router is not found; it is
+a property of this OpenROAD build (26Q2) on this database, not of the thread count (``route_10``).
