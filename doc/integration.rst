@@ -44,8 +44,8 @@ Insertion delay of core_clk
 The fabric neighbours balance their core_clk registers to the mean arrival of core_clk at the port's
 registers, measured from the ``core_clk`` pin. The project's check (``make check-clocks``) gives
 the mean over every core_clk register, not yet over the port registers alone. On the routed database
-of ``route_9``, with the core_clk trunk, that mean is 327.4 ps at SS and 236.7 ps at FF, and the
-latest register comes at 368.1 and 271.0 ps, over the specification's limit of 350 ps at SS
+of ``route_11``, with the core_clk trunk, that mean is 332.1 ps at SS and 241.0 ps at FF, and the
+latest register comes at 369.4 and 274.3 ps, over the specification's limit of 350 ps at SS
 (``make checks``, ``build/checks/clocks_slow.txt`` and ``clocks_fast.txt``).
 
 The handed SDC carries no latency figure. Each port budget counts from the register nearest the mean
@@ -390,12 +390,13 @@ Known weaknesses
 These are the points the chip team should know from the current state. :doc:`verification` lists
 the bench's own.
 
-* The design is not signed off. The routed database of ``route_9`` misses core_clk insertion
-  (368.1 ps at the latest register at SS against 350), the bit-to-bit skew of the Gray read pointers
-  of lanes 1 to 6 at SS (139 to 155 ps against 150, lane 5 the worst; every delay to the first
-  synchronizer flop is within 500 ps, and every bus meets both at FF), setup at SS (-36.1 ps in the
-  rx_queue), hold at FF (-8.0 ps), slew on 43 pins of ``u_tx_dll``, and its detailed route ends with
-  7,952 violations, so its DRC and LVS fail. The Gray bus tables per corner are written by
+* The design is not signed off. The routed database of ``route_11`` misses core_clk insertion
+  (369.4 ps at the latest register at SS against 350), the bit-to-bit skew of the Gray read pointers
+  of lanes 1 to 6 at SS (137 to 154 ps against 150, lane 5 the worst; every delay to the first
+  synchronizer flop is within 500 ps, and every bus meets both at FF), setup at SS (-10.7 ps from the
+  rx_queue into the VC arbiter), hold at FF (-6.2 ps in ``func``, -4.2 ps in ``shift``), slew on one
+  pin (336 ps at SS) and load on one (23.37 fF against 23.04), and its detailed route ends with 8,230
+  violations, so its DRC and LVS fail. The Gray bus tables per corner are written by
   ``make checks`` (``scripts/gray_buses.tcl``) from the final database: ``build/checks/gray_slow.txt``
   and ``gray_fast.txt``.
 * The received ECRC is dropped without a check and TD is cleared at ``fab_rx``. A fabric that needs

@@ -75,3 +75,53 @@ violation and routed nothing, yet the process grew from 5.3 GB after track assig
 times slower). So the memory is not the routing work and not the allocator's arenas: it grows with
 the router's work units visited, whatever they route. Its cause inside the router is not found; it is
 a property of this OpenROAD build (26Q2) on this database, not of the thread count (``route_10``).
+
+Placement repair, global and detailed route
+-------------------------------------------
+
+- After the tree (``4_3_cts_repair.txt``, placement parasitics): core_clk setup -0.5 ps at SS on 2
+  endpoints, hold +5.3 ps at FF; 142,639 logic cells (``route_9`` 142,148) and 3,269 hold buffers
+  (3,317). The repair took 16.3 minutes (11.3).
+- Global route (``5_1_global_route.txt``): no overflow (M2 59.6%, M3 62.8%, M4 48.3% of capacity in
+  use). Repair there: 12 buffers for 6 slew and 1 load miss in 61 s, setup from -39.0 to +10.6 ps in
+  82 s, then 1,871 hold buffers in 18 minutes (``route_9``: 1,810). After it, every clock met setup
+  and hold at both corners: core_clk +9.8 ps at SS and +14.4 ps hold at FF (``route_9``: -40.7 ps on
+  81 endpoints). core_clk insertion at SS 285.9 / 309.4 / 340.3 ps, skew 54.4 ps.
+- Detailed route, three iterations at 12 threads: 49,889, 9,374 and 8,230 markers (``route_9``: 50,677,
+  9,564 and 7,952), 60.0 minutes, 46.7 GB peak with swap in use. The last iteration::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0    233      0    232      0     19      0     10      0
+    EOL                  0    456      0    157      0    199      0     48      0     11      0      0
+    Metal Spacing      312    133      0    694      0    174      0     41      0     12      0      0
+    Recheck             22    391      0    269      0     32      0      0      0      0      0      0
+    Rect Only            0      0      0      0      0     44      0     26      0      4      0      0
+    Short                0    380     13    212      1    222      6     53      0     19      1      1
+    eolKeepOut           0   2052      0    536      0    951      0    225      0     39      0      0
+
+  By the module of each marker's first net: ``u_rx_link`` 2,657, ``u_tx_lanes`` 1,787, the lane slices
+  957, top-level nets (repair and hold buffers) 872, ``u_rx_queue`` 515, ``u_tx_dll`` 481,
+  ``u_tx_ingress`` 380; by 20 um tile (220, 60) 799, (120, 100) 706, (120, 120) 636 and (220, 40) 469:
+  the same two places as in ``route_8`` and ``route_9``.
+
+The ECO stage on this database
+------------------------------
+
+``make eco`` on the routed database (12 threads). Its extraction read what sign-off later read::
+
+    before:  core_clk setup slow -10.7 ps (20 endpoints, TNS -55.6)    hold fast -6.2 ps (15)
+    after the repair, touched nets estimated:
+             core_clk setup slow  +4.7 ps                              hold fast +5.0 ps
+
+The Gray step moved 25 source flops (34 clock nets to route again); the tie step found nothing left
+to tie; repair inserted 4 buffers for 1 slew and 4 load misses, resized 6 cells for 20 setup
+endpoints and inserted 50 hold buffers; 62 cells new, moved or resized and the wires of 108 nets
+destroyed, 146 nets through incremental global routing. Its detailed routing reported no violation
+at 10% and 20% of its first iteration and **2,824,245 at 30%**, with 27 GB of swap in use; it was
+stopped, and the final stage takes the routed database as before. The 2.7 million markers that the
+earlier form of the stage reported on ``route_5`` also came at 30%. If the router sweeps its work units
+column by column (its order was not checked), 20 to 30% of the sweep lies at about x 60 to 90 um,
+where the receive macros' columns stand; the touched nets there include four nets on SRAM pins (hold buffers on write data of
+``g_bank[2]``) and write-data nets of ``u_rx_queue``. Which shapes the markers sit on was not read:
+the router writes its report only at the end of an iteration. That report (one iteration,
+``ECO_ROUTE_ITERATIONS = 1``) is the next step.

@@ -405,6 +405,17 @@ so every timing figure here is an estimate. Records of the runs are beside this 
      - 8,857 after the third iteration (51,322, 9,865 before)
      - not counted
      - not summed
+   * - :doc:`route_11`
+     - 7d5bf42
+     - from ``route_9``'s tree database: constant nets tied beside their loads, 35/30% slew and load margins after the tree, slew, load, setup and hold repair at global route; the ECO stage tried and stopped (2.8 million markers at 30% of its first iteration); full ``signoff run``
+     - -10.7 at sign-off SS (20 endpoints); +9.8 at global route; +4.7 after the ECO's repair, not routed
+     - -0.06 at sign-off SS
+     - met at sign-off
+     - -6.2 ps at FF in func (16 endpoints), -4.2 ps at FF in shift (3); +5.0 after the ECO's repair, not routed
+     - 0
+     - 8,230 after the third iteration (49,889, 9,374 before)
+     - 148,711 standard cells (``make checks``)
+     - not summed
 
 Stage times
 -----------
@@ -421,51 +432,60 @@ before ``route_5`` did not record them.
      - ``route_8`` (new machine)
      - ``route_9`` (rebuild of ``route_8``)
      - ``route_10`` (beside ``route_9``)
+     - ``route_11`` (from ``route_9``'s tree database)
    * - floorplan, macros, pins, scan swap, regions, grid
      - 5.2 min, 2.0 GB
      - 4.8 min, 2.0 GB
      - 2.7 min, 2.0 GB
      - 2.5 min, 2.0 GB
      - 2.7 min, 2.0 GB (synthesis copied)
+     - ``route_9``'s, not run again
    * - global placement, resizing, detailed placement
      - 12.5 min, 1.7 GB
      - 21.9 min, 1.7 GB
      - 6.4 min, 1.8 GB (synthesis 4.3 min before)
      - 6.7 min, 1.4 GB (synthesis 4.3 min before)
      - 7.3 min, 1.7 GB
+     - ``route_9``'s, not run again
    * - scan chains
      - 4.3 min, 1.4 GB
      - 3.8 min, 1.4 GB
      - 1.3 min, 1.5 GB
      - 1.5 min, 1.5 GB
      - 1.5 min, 1.5 GB
+     - ``route_9``'s, not run again
    * - clock tree
      - 12.1 min, 2.9 GB
      - 11.9 min, 2.8 GB (trunk)
      - 5.4 min, 2.9 GB (trunk)
      - 5.7 min, 2.9 GB (trunk)
      - 5.5 min, 2.9 GB (trunk)
+     - ``route_9``'s, not run again
    * - repair after the tree
      - 53.3 min, 3.0 GB
      - 22.5 min, 2.9 GB
      - 10.0 min, 3.0 GB
      - 11.3 min, 3.0 GB
      - 11.2 min, 3.0 GB
+     - 16.3 min, 3.4 GB (constant nets tied; 35/30% margins)
    * - global route with pin access
      - 21.7 min, 5.1 GB
      - 23.8 min, 5.1 GB
      - 19.8 min, 5.6 GB (hold repair included)
      - 21.0 min, 5.6 GB (hold repair included)
      - 28.2 min, 5.4 GB (slew, load, setup and hold repair)
+     - 28.6 min, 5.3 GB (slew, load, setup and hold repair; 1,871 hold buffers in 18 min)
    * - detailed route, two iterations
      - 107.0 min, 44.6 GB
      - running at landing
      - 56.4 min, 46.7 GB (three iterations)
      - 63 min by its log, 46.4 GB sampled (three iterations; its ``.time`` file was lost, runs/route_9.rst)
      - 124.7 min, 45.7 GB (three iterations at 8 threads, beside sign-off, swap in use)
+     - 60.0 min, 46.7 GB (three iterations; swap in use)
    * - final database
      - 5.2 min, 2.1 GB
      - not reached
      - 2.5 min, 2.1 GB
      - 2.3 min, 2.1 GB
      - 2.9 min, 2.1 GB
+     - 2.2 min, 2.1 GB

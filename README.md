@@ -11,8 +11,8 @@ scrambled and handed to the PHY on `tx_clk`. The specification is in [doc/](doc/
 
 ![Design after detailed routing](runs/layout_route.png)
 
-The design after detailed routing (run `route_8`, commit a238661, RTL 7d5bf42, rebuilt identically as
-`route_9`; fill, taps and wires not drawn), cells coloured by module as the legend gives: receive
+The design after detailed routing (run `route_11`, commit 43efd22, RTL 7d5bf42; fill, taps and wires
+not drawn), cells coloured by module as the legend gives: receive
 macros in the north-west, replay macros in the north-east, eight lane slices in lane order along the
 south edge. Written by `make picture` (`scripts/layout_picture.py`) from the final database.
 
@@ -21,19 +21,18 @@ south edge. Written by `make picture` (`scripts/layout_picture.py`) from the fin
 Figures name the run and the commit they come from. Timing and power rest on the typical-only macro
 views, so every timing, power and IR figure is an estimate. The design is flat, so its sign-off
 timing is flat timing: one netlist, one set of parasitics, no block models. The figures below come
-from `route_9` ([runs/route_9.rst](runs/route_9.rst)): `make route` at 3af7319 on RTL 7d5bf42, which
-rebuilt `route_8` to the last digit, then `make final gds spef`, the full `signoff run` with
-`--record` (runs/signoff.csv) and the views and own checks of `make signoff`, with the shift
-constraints of 14dd7f3. Its detailed route ended with 7,952 violations after three iterations, so its
-timing includes the detours of an unfinished route. The flow at this commit rebuilds the same
-database: what `route_10` tried is off by default.
+from `route_11` ([runs/route_11.rst](runs/route_11.rst)): `make route` and `make signoff` at 43efd22
+on RTL 7d5bf42, from `route_9`'s tree database (the stages before the repair after the tree did not
+change), with the full `signoff run` (`--record`, runs/signoff.csv) and the views and own checks of
+`make signoff`. Its detailed route ended with 8,230 violations after three iterations, so its timing
+includes the detours of an unfinished route. Rows not touched by routing keep their own runs.
 
 | target | required | measured | run, commit |
 |---|---|---|---|
-| setup in `func` at SS | WNS 0 at sign-off | core_clk -36.1 ps at SS on 82 endpoints (TNS -1.49 ns; rx_queue first stage into pair 1's write buffer, through a hold delay cell on a shared select net); met at TT (+297.9 ps) and FF; `route_10`, with setup repair at global route: -14.3 ps on 4 | route_9 sign-off (3af7319, 14dd7f3); route_10 |
-| hold in `func` | met | -8.0 ps at FF on 22 endpoints (framer); met at SS and TT (+21.8 ps) | route_9 sign-off |
-| timing in `shift` | met | setup met at every corner; hold met at SS and TT, -4.1 ps at FF on 2 endpoints (write buffer into an SRAM's data pin); output hold and removal met | route_9 sign-off |
-| slew and load | at most 320 ps on data pins; Liberty's load limits | 697 ps at SS on 43 pins, 464 ps at TT on 14, 349 ps at FF on 4, all in `u_tx_dll` (one OR3x1 driving two loads 170 um apart); one pin at 23.35 fF against 23.04 | route_9 sign-off |
+| setup in `func` at SS | WNS 0 at sign-off | core_clk -10.7 ps at SS on 20 endpoints (TNS -55.6 ps; rx_queue `beat_vc` into the VC arbiter's header register); met at TT (+325.0 ps) and FF; `route_9`: -36.1 ps on 82 | route_11 sign-off (43efd22) |
+| hold in `func` | met | -6.2 ps at FF on 16 endpoints (framer `kind_2` to `lcrc_s1_start`); met at SS and TT (+21.7 ps); `route_9`: -8.0 ps on 22 | route_11 sign-off |
+| timing in `shift` | met | setup met at every corner; hold met at SS and TT, -4.2 ps at FF on 3 endpoints (write buffer into an SRAM's data pin) | route_11 sign-off |
+| slew and load | at most 320 ps on data pins; Liberty's load limits | 336 ps at SS on one pin (a hold buffer in `u_rx_queue`), met at TT and FF; one pin at 23.37 fF against 23.04; `route_9`: 697 ps on 43 pins, loads of constant nets, now tied beside their loads | route_11 sign-off |
 | receive throughput (workload run) | at least 230 Gb/s | 238.3 Gb/s | bench, 811cf44 |
 | lane pins to Ack/Nak decision | at most 24 core cycles | 23.23 cycles at most (mean 19.20, 7,172 TLPs) at -5,300 ppm and 23.06 (mean 19.23, 7,166 TLPs) at +5,300 ppm, from the first lane to carry a bit of a TLP's last DW to the decision in `rx_dll`, taken by a checker bound inside the design outside sign-off ([doc/ppm_skew.rst](doc/ppm_skew.rst)); 31.6 cycles to the Ack DLLP at the pins, against 40 | test=skew at +-5300 ppm, `make ppm-skew`, 40c8189 |
 | skew run: 5,300 ppm and 5 ns of lane skew | every TLP delivered | passes at +5,300 ppm (30.6 us simulated, 7,166 TLPs received and 5,952 sent) and -5,300 ppm (100.7 us, 7,172 and 5,877, the partner's elastic buffer within 224 to 320 of 512 bits for 100.4 us); no error, Nak or replay | test=skew, 40c8189 |
@@ -41,75 +40,66 @@ database: what `route_10` tried is off by default.
 | SRAMs | 14 | 2 x 256x128, 4 x 128x64, 8 x 64x64 | |
 | elastic FIFO depth | 8 to 16, at least 14 for 5 ns of skew | 16; peak fill 12 rows in the skew runs | test=skew, `make ppm-skew`, 40c8189 |
 | die area | at most 47,600 um2 | 306.18 x 155.25 um = 47,534 um2, the 301.86 x 150.93 um core fixed at the RTL freeze (54.1% starting utilization on 7d5bf42) | route_6 floorplan (e4b9f4e) |
-| SLVT share | at most 35% | 23.3% of standard cells (34,566 of 148,190) | route_9, `make checks` |
-| lane slice density | at most 70% | 44.9 to 45.7% per slice | route_9, `make checks` |
-| core_clk insertion delay | at most 350 ps | routed, with the trunk: 327.4 ps mean and 368.1 ps largest at SS (missed), 271.0 ps largest at FF | route_9, `make checks` |
-| skew per domain | at most 80 ps | core_clk 75.9 ps at SS and 58.5 ps at FF; rx_clk 25.2 to 28.8, tx_clk 31.5, apb_clk 7.3 at SS | route_9, `make checks` |
-| Gray bus skew and delay at SS and FF | at most 150 ps and 500 ps | 18 buses on routed parasitics; at SS worst skew 155.3 ps on lane 5's read pointer (missed; lanes 1 to 6 at 139 to 155 ps) and delay 234.5 ps; at FF 86.8 and 118.0 ps; one table per corner, `make checks` (`scripts/gray_buses.tcl`) | route_9, `make checks` |
+| SLVT share | at most 35% | 23.3% of standard cells (34,676 of 148,711) | route_11, `make checks` |
+| lane slice density | at most 70% | 45.0 to 45.8% per slice | route_11, `make checks` |
+| core_clk insertion delay | at most 350 ps | routed, with the trunk: 332.1 ps mean and 369.4 ps largest at SS (missed), 274.3 ps largest at FF | route_11, `make checks` |
+| skew per domain | at most 80 ps | core_clk 69.4 ps at SS and 56.8 ps at FF; rx_clk 25.3 to 35.5, tx_clk 33.9, apb_clk 6.4 at SS | route_11, `make checks` |
+| Gray bus skew and delay at SS and FF | at most 150 ps and 500 ps | 18 buses on routed parasitics; at SS worst skew 154.0 ps on lane 5's read pointer (missed; lanes 1 to 6 at 137 to 154 ps) and delay 237.6 ps; at FF 85.7 and 119.3 ps; one table per corner, `make checks` (`scripts/gray_buses.tcl`) | route_11, `make checks` |
 | static IR drop | at most 3% per rail | VDD 2.22% (15.5 mV), VSS 2.73% (19.1 mV) with 182 mW in all, fed where the chip's grid lands on our M9 straps (doc/specification.rst, Power feed points); macros at their stated power | route_9 sign-off power and ir |
-| line and branch coverage | at least 90% each | passes, 3 of 3 items (98.9% of lines, 98.0% of branches at 811cf44) | route_9 sign-off coverage |
-| mutants caught | 26 of 30 and 14 of 20 | passes, 2 of 2 items; one survivor in `rx_queue` (doc/verification.rst) | route_9 sign-off mutants |
-| no control output unknown after reset | none | none of 22 control bits unknown over 398 samples on the final netlist (`make reset-x`) | route_9 |
-| scan shift through every chain | every bit as expected | all 32 chains as expected on the final netlist (`make scan-shift`) | route_9 |
+| line and branch coverage | at least 90% each | passes, 3 of 3 items (98.9% of lines, 98.0% of branches at 811cf44) | route_11 sign-off coverage |
+| mutants caught | 26 of 30 and 14 of 20 | passes, 2 of 2 items; one survivor in `rx_queue` (doc/verification.rst) | route_11 sign-off mutants |
+| no control output unknown after reset | none | none of 22 control bits unknown over 398 samples on the final netlist (`make reset-x`) | route_11 |
+| scan shift through every chain | every bit as expected | all 32 chains as expected on the final netlist, 27,035 scan flops, 33,445 bits checked (`make scan-shift`) | route_11 |
 
 ## Status
 
-The design is not signed off. The last full `signoff run` is `route_9`'s
-([runs/route_9.rst](runs/route_9.rst)), on the database that `make signoff` builds at this commit;
-its verdict is SIGNOFF FAIL: 21 groups pass; slack, electrical and constrained fail; routing, drc, lvs
-and clocks are open (every miss of theirs on the pending list). Every miss is listed in [signoff/pending](signoff/pending) with its figure
-and run. Release 1.0 is not marked: `signoff run --release` has not run on this database, and with
-checks failing it could not pass.
+The design is not signed off. The last full `signoff run` is `route_11`'s
+([runs/route_11.rst](runs/route_11.rst)), on the database that `make signoff` builds at 43efd22 from
+`route_9`'s tree database; its verdict is VERDICT_LINE. Every miss is listed in
+[signoff/pending](signoff/pending) with its figure and run. Release 1.0 is not marked: `signoff run
+--release` has not run, and with checks failing it could not pass.
 
 The RTL froze at ce8d130. One change has been made since, for the EDB case, with its test and its row
 (D6) in the review table: the RTL of 7d5bf42. The outline joined the locked limits at the freeze, so
 the floorplan keeps the 301.86 x 150.93 um core as numbers.
 
-Passing on `route_9` in the full run: lock, size, design, structure, bench (25 items), coverage,
-equiv, rtl (every register matched on the routed netlist), crossings, gatesim (24 of 24), mutants,
-grid, placement, parasitics, corners, power and ir (VDD 2.22%, VSS 2.73%), exceptions, sdc, macros and goals. Also passing: the views and their read-back
+Passing on `route_11` in the full run: PASS_LIST. Also passing: the views and their read-back
 (`make check-views`, each check failing on its bad input), the SLVT share, slice density, the scan
 hold proof, reset-x, scan shift, the bench runs with checkers inside the design and every bad-input
 case of the own checks.
 
-Closed since `route_8`:
-- Sign-off's `shift` timing took over an hour a corner, and did not finish in the `route_8` run: the
-  shift constraints' hold exception on scan flops' D pins was written as one exception a clock from
-  every other test clock, which made each clock-pin query of a timing session about 300 times slower
-  (288 s against 0.9 s on 2,000 pins). It now names the D pins only (14dd7f3), by the same Liberty
-  proof; a `shift` corner takes about 8 minutes, and the full run took 2 h 26 min at `-j 6`, most of it in the exceptions audit of each mode at SS
-  (about 40 minutes each).
-- The flow repeats at a fixed thread count: `route_9` rebuilt `route_8` on a new machine to the last
-  digit (global route, the router's markers).
-- Equivalence on the tree stage's database before detailed routing (`--only equiv -D
-  database=4_3_cts_repair`): passes in 68 s.
+Closed or improved since `route_9`:
+- The worst slews (697 ps at SS on 43 pins) were on constant nets: gates in `u_tx_dll` whose inputs
+  all come from a tie cell in `u_rx_link`, which `repair_design` leaves alone. The flow now ties such
+  nets beside their loads (`flow/tie_constants.tcl`); with wider repair margins after the tree, one
+  pin is left at 336 ps at SS (a hold buffer), and TT and FF are met.
+- Repair at global route is on: setup at SS -10.7 ps on 20 endpoints (was -36.1 on 82), and hold at
+  FF -6.2 ps on 16 (was -8.0 on 22).
+- The ECO stage's repair on extracted parasitics reads sign-off's own figures to the digit and closes
+  setup and hold there (+4.7 and +5.0 ps) with 62 changed cells; on route_9's database likewise.
+- `constrained` no longer fails on the shift exception (cc5185a): CONSTRAINED_LINE.
 
 Open, in the order that closure takes them:
-- Detailed routing: 7,952 violations after three iterations (`route_9`); DRC and LVS fail with them
-  (480 shorts). Two free sites beside the cells of the receive link and transmit lanes, where most
-  markers sit, gave 8,857 (`route_10`), so the markers follow the wires over those units rather than
-  the cells' pin spacing. The router holds 46 to 48 GB at 12 threads and peaks at 46.8 GB at 8
-  threads as well, so it does not fit the 48 GB machine without swap; the cause is not found.
-- Setup at SS, -36.1 ps on 82 endpoints: a hold delay cell on the rx_queue write buffer's select net.
-  Slew, load and setup repair at global route (`GROUTE_REPAIR=1`, `route_10`) took it to -14.3 ps on
-  4 endpoints but made hold at FF worse (-18.2 ps on 57).
-- Hold at FF, -8.0 ps in `func` and -4.1 ps in `shift`: the ECO stage (`make eco`), which would repair
-  on extracted parasitics, does not route yet (runs/route_7.rst), and is not an input of `make final`.
-- Slew: 43 pins at SS in `u_tx_dll`, loads of nets that one OR3x1 drives over 170 um; repair on
-  global-route parasitics does not see them (`route_10` still has 32), so the next pass bounds wire
-  length in repair.
-- core_clk insertion 368.1 ps largest at SS (350) and the Gray read pointers of lanes 1 to 6 at 139 to
-  155 ps of skew at SS (150): both follow the core_clk tree's spread.
-- `constrained` failed on `route_9` (698 input ports with their hold cut in `shift`): the first
-  rewrite of the shift exception named the D pins alone. It now starts at the registers' clock pins
-  (cc5185a), which keeps port hold in a scratch session; sign-off's timing group on it
-  (`--only timing --out build/signoff/timing_fix`) was still running at this landing.
-- Clock-pin slew at TT: 85.1 ps (at most 60) on 6 of 27,175 pins, the tx_clk leaves of the transmit
-  FIFO's output register.
+- The ECO stage's incremental detailed route: no violation by 20% of its first iteration, then 2.8
+  million at 30%, on this database as on `route_5`; it is not an input of `make final`. Its report of
+  one iteration, which would show where the markers sit, has not been written (the one trial was
+  stopped at 20% to leave the memory to sign-off). With it working, the remaining setup, hold, slew
+  and load misses and the Gray leaves would go in one round.
+- Detailed routing: 8,230 violations after three iterations (`route_11`); DRC and LVS fail with them
+  (485 shorts). The markers sit over the framer of `u_rx_link` and over `u_tx_lanes` in every pass
+  since `route_8`; free sites beside those units' cells did not lower them (`route_10`). The router
+  holds 46 to 48 GB at 12 threads, so it does not fit the 48 GB machine without swap. The memory
+  grows with the work units that it visits even when it routes nothing (runs/route_11.rst); its cause
+  inside the router is not found.
+- Setup at SS -10.7 ps, hold at FF -6.2 ps in `func` and -4.2 ps in `shift`, one slew at 336 ps and one
+  load at 23.37 fF: each is closed by the ECO repair on extracted parasitics, once it routes.
+- core_clk insertion 369.4 ps largest at SS (350) and the Gray read pointers of lanes 1 to 6 at 137 to
+  154 ps of skew at SS (150): both follow the core_clk tree's spread and the 5% derates on it.
+- CLOCK_SLEW_LINE
 - Known weaknesses and what the bench does not test yet are listed in
   [doc/verification.rst](doc/verification.rst).
 
-CI: the last landing's CI took 1,073 s (17.9 minutes), under the aim of 20.
+CI: the last landing's CI took 1,139 s (19.0 minutes), under the aim of 20.
 
 ## Using it
 
@@ -125,7 +115,7 @@ model` only). `build/` holds every generated file and is never committed.
 | `make place` | synthesis and every physical stage through detailed placement |
 | `make early` | early sign-off on the detailed-placed database |
 | `make scan`, `make cts`, `make groute`, `make route`, `make final` | scan stitching with the `scan_en` and `test_mode` trees, the clock tree with leaf balancing and repair at SS and FF, global routing, detailed routing, and the final database with fill, its DEF and netlists, each on the stage before |
-| `make eco` | an ECO round on the routed database: repair on extracted parasitics, then the touched nets routed again (written, not yet run; not yet an input of `make final`) |
+| `make eco` | an ECO round on the routed database: Gray source flops onto one clock leaf, constant nets tied, repair on extracted parasitics, then the touched nets routed again (its routing does not work yet, runs/route_11.rst; not an input of `make final`) |
 | `make gds`, `make spef`, `make views` | the GDS, the SPEF of each corner, and the hand-off views (GDS, LEF, Liberty per corner, netlists, SPEF, SDC for both modes) in build/views |
 | `make checks`, `make reset-x`, `make scan-shift` | the project's own checks on the final database (Gray buses, clock insertion and skew, SLVT share, slice density) and on the scan cells' Liberty functions behind the `shift` exception, the four-state reset simulation and the scan shift simulation; `checks-cases`, `netlist-cases` and `check-views-cases` run their bad inputs |
 | `make signoff` | everything from a clean checkout to GDS and parasitics, then `signoff run` in full with its figures written to runs/signoff.csv, with the views, their read-back and every own check and its bad inputs beside it (hours, outside CI) |
