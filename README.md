@@ -55,7 +55,7 @@ includes the detours of an unfinished route. Rows not touched by routing keep th
 
 The design is not signed off. The last full `signoff run` is `route_11`'s
 ([runs/route_11.rst](runs/route_11.rst)), on the database that `make signoff` builds at 43efd22 from
-`route_9`'s tree database; its verdict is VERDICT_LINE. Every miss is listed in
+`route_9`'s tree database; its verdict had not come at this commit (groups ended so far: 15 pass; slack and electrical open on their pending rows; lvs and drc open). Every miss is listed in
 [signoff/pending](signoff/pending) with its figure and run. Release 1.0 is not marked: `signoff run
 --release` has not run, and with checks failing it could not pass.
 
@@ -63,7 +63,7 @@ The RTL froze at ce8d130. One change has been made since, for the EDB case, with
 (D6) in the review table: the RTL of 7d5bf42. The outline joined the locked limits at the freeze, so
 the floorplan keeps the 301.86 x 150.93 um core as numbers.
 
-Passing on `route_11` in the full run: PASS_LIST. Also passing: the views and their read-back
+Passing on `route_11` in the full run so far: lock, size, structure, bench (25 items), design, placement, coverage, equiv, gatesim (24 of 24), mutants, rtl, parasitics, corners, grid and power. Also passing: the views and their read-back
 (`make check-views`, each check failing on its bad input), the SLVT share, slice density, the scan
 hold proof, reset-x, scan shift, the bench runs with checkers inside the design and every bad-input
 case of the own checks.
@@ -77,7 +77,7 @@ Closed or improved since `route_9`:
   FF -6.2 ps on 16 (was -8.0 on 22).
 - The ECO stage's repair on extracted parasitics reads sign-off's own figures to the digit and closes
   setup and hold there (+4.7 and +5.0 ps) with 62 changed cells; on route_9's database likewise.
-- `constrained` no longer fails on the shift exception (cc5185a): CONSTRAINED_LINE.
+- `constrained` on the shift exception of cc5185a: not yet judged at this commit.
 
 Open, in the order that closure takes them:
 - The ECO stage's incremental detailed route: no violation by 20% of its first iteration, then 2.8
@@ -95,7 +95,7 @@ Open, in the order that closure takes them:
   load at 23.37 fF: each is closed by the ECO repair on extracted parasitics, once it routes.
 - core_clk insertion 369.4 ps largest at SS (350) and the Gray read pointers of lanes 1 to 6 at 137 to
   154 ps of skew at SS (150): both follow the core_clk tree's spread and the 5% derates on it.
-- CLOCK_SLEW_LINE
+- Clock-pin slew at TT: 85.1 ps (at most 60) on 6 pins in `route_9`, the tx_clk leaves of the transmit FIFO's output register (one BUFx12 on 30 sinks over 38 x 47 um); not yet judged on `route_11`.
 - Known weaknesses and what the bench does not test yet are listed in
   [doc/verification.rst](doc/verification.rst).
 
