@@ -125,3 +125,79 @@ where the receive macros' columns stand; the touched nets there include four net
 ``g_bank[2]``) and write-data nets of ``u_rx_queue``. Which shapes the markers sit on was not read:
 the router writes its report only at the end of an iteration. That report (one iteration,
 ``ECO_ROUTE_ITERATIONS = 1``) is the next step.
+
+Sign-off on the routed database
+-------------------------------
+
+``make signoff JOBS=10`` at 43efd22 (final stage 2.2 minutes, then GDS and parasitics, then the full
+``signoff run --record`` with the views and the own scripts beside it). The groups, with their end
+times in seconds from the run's start::
+
+    PASS  lock, size, structure (66), bench 25 of 25 (100), design 14 (119), placement 4 (127),
+          coverage 3 (147), equiv 6 (154), gatesim 24 of 24 (888), mutants 2 (1082), rtl 7 (1434),
+          crossings 11 (2321), parasitics 3 (2640), corners 11 (2644), grid 7 (2696), power 13 (2848),
+          exceptions 3 (6574), constrained 19 of 19 (6575), sdc 32 (6576)
+    OPEN  lvs          6 of 7: 485 shorts in the traced GDS (route_9: 480)
+    OPEN  drc          3 of 13 in 100 of 496 sampled windows: M4.S.2 182, M5.S.2 64, V4.S.1-2-3 62,
+                       M4.AUX.3 55, M4.S.1 30, M6.S.2 14, V5.S.1-2-3 12, M5.AUX.3 7, M4.W.3 6,
+                       V6.S.1-2-3 6; most near (128 to 137, 117 to 126) um, the framer
+    OPEN  electrical   5 of 13: slew 336 ps at SS on u_rx_queue/g_bank[1].u_store/hold7773/Y (one pin,
+                       func and shift; TT and FF met); load 23.37 fF against 23.04 on
+                       u_rx_queue/g_bank[1].u_buffer/_1867_/Y in every mode and corner
+    OPEN  slack        36 of 39: setup/func/SS -10.7 ps, u_rx_queue beat_vc to u_vc_arbiter
+                       fab_rx_hdr[127], 20 of 55,610 endpoints, TNS -55.6 ps; hold/func/FF -6.2 ps,
+                       u_rx_link framer kind_2[0] to lcrc_s1_start[1], 16 of 55,582; hold/shift/FF
+                       -4.2 ps, pair 0's write buffer into an SRAM's wdata[23], 3 of 29,764
+    OPEN  clocks       68 of 70: clock-pin slew at TT 82.2 ps (at most 60) on
+                       u_rx_link/u_framer/prev_6[16]/CLK, 9 of 27,175 pins, both modes
+
+``func`` at TT: setup +325.0 ps, hold +21.7 ps; at FF setup +370.3 ps; ``shift`` setup +6,296 ps at
+SS, hold +34.2 at SS and +21.7 at TT. ``constrained`` passes: the shift exception of cc5185a keeps the
+input ports' hold, where the form of 14dd7f3 cut 698 of them on ``route_9``. The exceptions group
+again notes that the false paths inside one clock at ``constraints/shift.sdc`` line 101 rest on the
+project's proof (``make check-scan-hold``, doc/verification.rst).
+
+The own checks (``make checks`` from ``make signoff``): Gray buses at SS worst skew 154.0 ps on lane
+5's read pointer (limit 150; lanes 1 to 6 at 136.7 to 154.0), delay 237.6 ps; at FF 85.7 and 119.3 ps;
+core_clk insertion at SS 332.1 ps mean and 369.4 ps largest (limit 350), skew 69.4 ps; at FF 274.3 ps
+largest, skew 56.8 ps; SLVT 23.3%; slices 45.0 to 45.8%; reset-x and scan shift (27,035 flops, 32
+chains, 33,445 bits) pass; every bad-input case fails as it must. The views were built and read back.
+
+What it decided
+---------------
+
+- The constant-net cause of the worst slews is closed at its cause: 697 ps on 43 pins became one pin at
+  336 ps at SS, a hold buffer. The equivalence and register checks pass on the netlist with the tied
+  nets and the removed gates.
+- Repair at global route, with the hold repair after it, is the better default: setup at SS -10.7 ps
+  on 20 endpoints against -36.1 on 82, and hold at FF -6.2 ps on 16 against -8.0 on 22 (``route_10``,
+  with the same repair but two free sites beside the dense units, had -18.2).
+- What is left of setup, hold, slew and load is small, and the ECO stage's repair reads it exactly and
+  closes it on extracted parasitics; the stage's incremental routing is now the one thing between
+  that repair and a database. Its next step is one iteration with its report, to see which shapes
+  carry the 2.8 million markers.
+- The router's markers did not move: 8,230 against 7,952, in the same units. The placement and the
+  grid have had three recorded attempts (``route_7``, ``route_8``, ``route_10``); the router has had
+  three iterations in every pass, where the tool's default is 64.
+- A second trial of the ECO stage with one iteration (``ECO_ROUTE_ITERATIONS = 1``) on this database
+  reached 20% of its iteration with no violation and 41 GB, beside sign-off's IR group, and was
+  stopped so that sign-off could finish in this session; its report was not written.
+
+The groups that ended last::
+
+    FAIL  ir           1 of 2: drop/VSS 3.007% (at most 3), 21.1 mV at clkbuf_trunk_gate_feed_6
+                       (258.498, 78.84) um; VDD 2.18% (15.2 mV)                          (6934 s)
+    PASS  macros       15 of 15                                                          (6997 s)
+    OPEN  routing      4 of 39: the router's markers by rule and layer               (7907 s)
+    PASS  goals        2 of 2
+
+    SIGNOFF FAIL pcie_port (not signed off): 21 passed; failed: ir; open: routing, drc, lvs, slack,
+    clocks, electrical
+
+Power 182.23 mW in all (``--record`` wrote 14 figures to runs/signoff.csv). The IR miss is new:
+``route_9`` read VSS 2.73% (19.1 mV) at the same two trunk buffers, on the same grid database. The
+logic power is the same (162.2 mW against 162.0 in the power group's instance table), and so is the
+power of the cells within 5, 10 and 20 um of the point (0.140, 3.620 and 5.742 mW against 0.141,
+3.620 and 5.741); the average drop is the same (1.89 mV). What raised that one node by 2 mV was not
+found; it is listed in signoff/pending. The ``ir`` group ran while the ECO trial above held the
+machine's memory, which slowed it but does not change its solution.

@@ -45,7 +45,7 @@ includes the detours of an unfinished route. Rows not touched by routing keep th
 | core_clk insertion delay | at most 350 ps | routed, with the trunk: 332.1 ps mean and 369.4 ps largest at SS (missed), 274.3 ps largest at FF | route_11, `make checks` |
 | skew per domain | at most 80 ps | core_clk 69.4 ps at SS and 56.8 ps at FF; rx_clk 25.3 to 35.5, tx_clk 33.9, apb_clk 6.4 at SS | route_11, `make checks` |
 | Gray bus skew and delay at SS and FF | at most 150 ps and 500 ps | 18 buses on routed parasitics; at SS worst skew 154.0 ps on lane 5's read pointer (missed; lanes 1 to 6 at 137 to 154 ps) and delay 237.6 ps; at FF 85.7 and 119.3 ps; one table per corner, `make checks` (`scripts/gray_buses.tcl`) | route_11, `make checks` |
-| static IR drop | at most 3% per rail | VDD 2.22% (15.5 mV), VSS 2.73% (19.1 mV) with 182 mW in all, fed where the chip's grid lands on our M9 straps (doc/specification.rst, Power feed points); macros at their stated power | route_9 sign-off power and ir |
+| static IR drop | at most 3% per rail | VDD 2.18% (15.2 mV), VSS 3.007% (21.1 mV, missed, at two trunk buffers by the replay macros) with 182.2 mW in all, fed where the chip's grid lands on our M9 straps (doc/specification.rst, Power feed points); macros at their stated power; `route_9`: 2.22% and 2.73% on the same grid at the same power | route_11 sign-off power and ir |
 | line and branch coverage | at least 90% each | passes, 3 of 3 items (98.9% of lines, 98.0% of branches at 811cf44) | route_11 sign-off coverage |
 | mutants caught | 26 of 30 and 14 of 20 | passes, 2 of 2 items; one survivor in `rx_queue` (doc/verification.rst) | route_11 sign-off mutants |
 | no control output unknown after reset | none | none of 22 control bits unknown over 398 samples on the final netlist (`make reset-x`) | route_11 |
@@ -55,7 +55,7 @@ includes the detours of an unfinished route. Rows not touched by routing keep th
 
 The design is not signed off. The last full `signoff run` is `route_11`'s
 ([runs/route_11.rst](runs/route_11.rst)), on the database that `make signoff` builds at 43efd22 from
-`route_9`'s tree database; its verdict had not come at this commit (groups ended so far: 15 pass; slack and electrical open on their pending rows; lvs and drc open). Every miss is listed in
+`route_9`'s tree database; its verdict is SIGNOFF FAIL: 21 groups pass; ir fails (VSS 3.007% against 3%, a new miss, now on the pending list); routing, drc, lvs, slack, clocks and electrical are open (every miss of theirs on the pending list). The run took 2 h 12 min at `-j 10`, the views and own checks beside it. Every miss is listed in
 [signoff/pending](signoff/pending) with its figure and run. Release 1.0 is not marked: `signoff run
 --release` has not run, and with checks failing it could not pass.
 
@@ -63,7 +63,7 @@ The RTL froze at ce8d130. One change has been made since, for the EDB case, with
 (D6) in the review table: the RTL of 7d5bf42. The outline joined the locked limits at the freeze, so
 the floorplan keeps the 301.86 x 150.93 um core as numbers.
 
-Passing on `route_11` in the full run so far: lock, size, structure, bench (25 items), design, placement, coverage, equiv, gatesim (24 of 24), mutants, rtl, parasitics, corners, grid and power. Also passing: the views and their read-back
+Passing on `route_11` in the full run: lock, size, structure, bench (25 items), design, placement, coverage, equiv (on the netlist with the tied constant nets), gatesim (24 of 24), mutants, rtl, crossings, parasitics, corners, grid, power (182.2 mW), exceptions, constrained (19 of 19), sdc, macros (15 of 15) and goals. Also passing: the views and their read-back
 (`make check-views`, each check failing on its bad input), the SLVT share, slice density, the scan
 hold proof, reset-x, scan shift, the bench runs with checkers inside the design and every bad-input
 case of the own checks.
@@ -77,9 +77,10 @@ Closed or improved since `route_9`:
   FF -6.2 ps on 16 (was -8.0 on 22).
 - The ECO stage's repair on extracted parasitics reads sign-off's own figures to the digit and closes
   setup and hold there (+4.7 and +5.0 ps) with 62 changed cells; on route_9's database likewise.
-- `constrained` on the shift exception of cc5185a: not yet judged at this commit.
+- `constrained` passes (19 of 19): the shift exception of cc5185a keeps the input ports' hold, where the form of 14dd7f3 cut 698 of them.
 
 Open, in the order that closure takes them:
+- Static IR drop on VSS: 3.007% (21.1 mV) at the trunk buffers `clkbuf_trunk_gate_feed_6` and `clkbuf_trunk_2_6` at (258.5, 78.8) um, a row end beside the replay macros. `route_9` read 2.73% at the same two cells, on the same grid, with the same total logic power and the same power within 10 um of them; the cause of the 2 mV is not found.
 - The ECO stage's incremental detailed route: no violation by 20% of its first iteration, then 2.8
   million at 30%, on this database as on `route_5`; it is not an input of `make final`. Its report of
   one iteration, which would show where the markers sit, has not been written (the one trial was
@@ -95,7 +96,7 @@ Open, in the order that closure takes them:
   load at 23.37 fF: each is closed by the ECO repair on extracted parasitics, once it routes.
 - core_clk insertion 369.4 ps largest at SS (350) and the Gray read pointers of lanes 1 to 6 at 137 to
   154 ps of skew at SS (150): both follow the core_clk tree's spread and the 5% derates on it.
-- Clock-pin slew at TT: 85.1 ps (at most 60) on 6 pins in `route_9`, the tx_clk leaves of the transmit FIFO's output register (one BUFx12 on 30 sinks over 38 x 47 um); not yet judged on `route_11`.
+- Clock-pin slew at TT: 82.2 ps (at most 60) on 9 of 27,175 clock pins in `route_11`, on a leaf in the framer (`route_9`: 85.1 ps on 6, the tx_clk leaves of the transmit FIFO's output register, one BUFx12 on 30 sinks over 38 x 47 um).
 - Known weaknesses and what the bench does not test yet are listed in
   [doc/verification.rst](doc/verification.rst).
 
@@ -129,10 +130,14 @@ model` only). `build/` holds every generated file and is never committed.
 CI (`.ci/run`) installs pytest from PyPI (and GNU time from Debian where it is missing) and runs the
 targets of `make ci`, the flow through global placement in the background beside the bench, mutants,
 unit benches and model tests. It prints each target's time and ends with the count of targets that
-passed. The last landing's CI took 17.9 minutes (1,073 s); the aim is 20.
+passed. The last landing's CI took 19.0 minutes (1,139 s); the aim is 20.
 
 Detailed routing holds 46 to 48 GB at 12 threads (`route_9`) and peaks at 46.8 GB at 8 threads
 (`ROUTE_THREADS=8`, `route_10`): on a machine of 48 GB add swap (32 GB served) before `make route`.
 The flow to the routed database took 1 h 50 min on `route_9` (8 threads a stage, 12 for routing),
 synthesis included, and GDS, parasitics and the final stage about 6 minutes more. The full `signoff
-run` on it took 2 h 26 min at `-j 6`, with the views and own checks beside it.
+run` on it took 2 h 26 min at `-j 6`, with the views and own checks beside it; on `route_11`, 2 h 12 min
+at `-j 10` (`make signoff JOBS=10`), its IR group slowed by swap from a router trial beside it. With
+`route_11`'s repair after the tree (16.3 min) and global route (28.6 min), the flow from an empty build
+folder comes to about 2 h 10 min, so a release run (flow, then sign-off with the views beside it) takes
+about 4 h 20 min on this machine; that sum is of stage times from two passes, not one measured run.
