@@ -181,7 +181,7 @@ What it decided
   three iterations in every pass, where the tool's default is 64.
 - A second trial of the ECO stage with one iteration (``ECO_ROUTE_ITERATIONS = 1``) on this database
   reached 20% of its iteration with no violation and 41 GB, beside sign-off's IR group, and was
-  stopped so that sign-off could finish in this session; its report was not written.
+  stopped so that sign-off could finish; its report was not written (a second one-iteration trial is below).
 
 The groups that ended last::
 

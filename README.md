@@ -75,7 +75,7 @@ Closed or improved since `route_9`:
   pin is left at 336 ps at SS (a hold buffer), and TT and FF are met.
 - Repair at global route is on: setup at SS -10.7 ps on 20 endpoints (was -36.1 on 82), and hold at
   FF -6.2 ps on 16 (was -8.0 on 22).
-- The ECO stage's repair on extracted parasitics reads sign-off's own figures to the digit and closes
+- The ECO stage's repair on extracted parasitics reads sign-off's worst slacks to the digit and closes
   setup and hold there (+4.7 and +5.0 ps) with 62 changed cells; on route_9's database likewise.
 - `constrained` passes (19 of 19): the shift exception of cc5185a keeps the input ports' hold, where the form of 14dd7f3 cut 698 of them.
 
@@ -93,7 +93,9 @@ Open, in the order that closure takes them:
   grows with the work units that it visits even when it routes nothing (runs/route_11.rst); its cause
   inside the router is not found.
 - Setup at SS -10.7 ps, hold at FF -6.2 ps in `func` and -4.2 ps in `shift`, one slew at 336 ps and one
-  load at 23.37 fF: each is closed by the ECO repair on extracted parasitics, once it routes.
+  load at 23.37 fF. The ECO's repair meets setup and hold in `func` and repairs the slew and load
+  misses that it finds, on its own estimate before routing; it repairs `func` only, so `shift` hold is
+  not repaired there.
 - core_clk insertion 369.4 ps largest at SS (350) and the Gray read pointers of lanes 1 to 6 at 137 to
   154 ps of skew at SS (150): both follow the core_clk tree's spread and the 5% derates on it.
 - Clock-pin slew at TT: 82.2 ps (at most 60) on 9 of 27,175 clock pins in `route_11`, on a leaf in the framer (`route_9`: 85.1 ps on 6, the tx_clk leaves of the transmit FIFO's output register, one BUFx12 on 30 sinks over 38 x 47 um).
