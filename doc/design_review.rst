@@ -5,7 +5,8 @@ The plan was reviewed against the requirements by reading only, working concrete
 That gave R1 to R16. The revised plan was reviewed the same way, which gave S1 to S5, D1 to D5
 came up while the specification was written, and D6 in verification of the framer. The core_clk
 trunk, an architecture change after the first full pass, was reviewed the same way by a reader who
-had no part in it, which gave T1 to T8. Each row gives the failing case, its severity, the fix
+had no part in it, which gave T1 to T8. F1 and F2 came from reading the sign-off reports of the routed
+databases (runs/route_11.rst). Each row gives the failing case, its severity, the fix
 now in the specification (or the reason for none) and the bench run or flow run that covers it. A
 bench run is named by its plusargs. "Not tested" means that no run or script checks the case yet.
 
@@ -274,3 +275,22 @@ bench run is named by its plusargs. "Not tested" means that no run or script che
      - The table gives arrivals midway between early and late and the listings late arrivals; the
        specification now says so.
      - none needed
+   * - F1
+     - A constant that one module drives into another is not propagated across the boundary in
+       hierarchical synthesis, so a gate whose inputs all come from a tie cell drives a constant net,
+       which repair leaves alone: 697 ps of slew at SS on two loads 170 um from such a gate in
+       ``u_tx_dll`` (``route_9``).
+     - medium
+     - The flow ties each constant net that spans more than 20 um with a tie cell of its value beside
+       its loads, and removes the gates that then drive nothing (``flow/tie_constants.tcl``): 13 nets
+       and 84 gates on ``route_11``. The RTL is unchanged.
+     - sign-off's ``electrical`` (one pin over on ``route_11``, not a constant net), ``equiv`` and
+       ``rtl`` on the routed netlist
+   * - F2
+     - The tree builder may put a Gray bus's source flops on two leaves, so the bus's bit-to-bit skew
+       carries the leaves' arrival difference (25 flops of 17 buses on ``route_9`` and ``route_11``).
+     - medium
+     - The ECO stage moves each bus's source flops onto the leaf that clocks most of them
+       (``flow/gray_leaves.tcl``). Not yet in a routed database: the ECO stage's routing does not
+       work yet.
+     - not tested (``make checks`` Gray tables once the ECO stage routes)

@@ -2,7 +2,7 @@ Eleventh pass: constant nets tied, wider repair margins, repair at global route,
 ==================================================================================================
 
 What ``route_9``'s sign-off left, read again
----------------------------------------------
+--------------------------------------------
 
 - The worst slews, 697 ps at SS against 320 on the loads of ``u_tx_dll/_20672_`` (an OR3x1 at x 126.5 um
   driving an OA21x2 and an AO32x1 at x 296 to 297 um), had been on the database since global placement
