@@ -179,9 +179,12 @@ What it decided
 - The router's markers did not move: 8,230 against 7,952, in the same units. The placement and the
   grid have had three recorded attempts (``route_7``, ``route_8``, ``route_10``); the router has had
   three iterations in every pass, where the tool's default is 64.
-- A second trial of the ECO stage with one iteration (``ECO_ROUTE_ITERATIONS = 1``) on this database
-  reached 20% of its iteration with no violation and 41 GB, beside sign-off's IR group, and was
-  stopped so that sign-off could finish; its report was not written (a second one-iteration trial is below).
+- Two more trials of the ECO stage with one iteration (``ECO_ROUTE_ITERATIONS = 1``) on this database:
+  the first, beside sign-off's IR group, was stopped at 20% (no violation, 41 GB) so that sign-off
+  could finish; the second, alone on the machine at 12 threads, reported no violation at 10% and 20%
+  and exactly 2,824,245 at 30%, as ``make eco`` had: the count repeats to the last marker. At that
+  point the process held 44 GB resident and 28 GB of swap. Its report, written only at the end of the
+  iteration, had not come at this record.
 
 The groups that ended last::
 
