@@ -182,9 +182,19 @@ What it decided
 - Two more trials of the ECO stage with one iteration (``ECO_ROUTE_ITERATIONS = 1``) on this database:
   the first, beside sign-off's IR group, was stopped at 20% (no violation, 41 GB) so that sign-off
   could finish; the second, alone on the machine at 12 threads, reported no violation at 10% and 20%
-  and exactly 2,824,245 at 30%, as ``make eco`` had: the count repeats to the last marker. At that
-  point the process held 44 GB resident and 28 GB of swap. Its report, written only at the end of the
-  iteration, had not come at this record.
+  and exactly 2,824,245 at 30%, as ``make eco`` had: the count repeats to the last marker. It ended
+  its iteration after 48.8 minutes with 7,240,759 violations, 44 GB resident and up to 28 GB of swap
+  (46.1 GiB peak resident by ``time``), then listed 33,006 nets with a pin that no wire reaches ("pin
+  not visited"), spread over every unit (lane slices 6,218, ``u_rx_link`` 5,715, ``u_rx_queue`` 5,086,
+  ``u_tx_lanes`` 2,878, ``u_tx_dll`` 2,790 and the rest), and 397 zero-length segments
+  (``bp.y() >= ep.y()``), and stopped with a connectivity break on ``net4`` (an input buffer) and
+  signal 11 before writing its report or database. The stage touched 108 nets; 33,006 broken nets
+  point at something that acts on the whole design. The stage calls ``pin_access`` again for the new
+  cells, and the router picks access patterns for whole rows of neighbouring cells together, so a
+  new or moved cell may move its neighbours' access points away from the ends of their existing
+  wires; that is the first suspect, and it is not yet shown. The next trial runs without the new
+  access computation (the new cells then need theirs from a scratch copy), or destroys the wires of
+  every net whose access points moved.
 
 The groups that ended last::
 

@@ -83,9 +83,11 @@ Open, in the order that closure takes them:
 - Static IR drop on VSS: 3.007% (21.1 mV) at the trunk buffers `clkbuf_trunk_gate_feed_6` and `clkbuf_trunk_2_6` at (258.5, 78.8) um, a row end beside the replay macros. `route_9` read 2.73% at the same two cells, on the same grid, with the same total logic power and the same power within 10 um of them; the cause of the 2 mV is not found.
 - The ECO stage's incremental detailed route: no violation by 20% of its first iteration, then 2.8
   million at 30%, on this database as on `route_5`; it is not an input of `make final`. Its report of
-  one iteration, which would show where the markers sit, has not been written: a trial of one
-  iteration reported exactly the same 2,824,245 markers at 30%, so the fault repeats, and its report
-  had not come at this commit. With it working, the remaining setup, hold, slew
+  one iteration repeated the 2,824,245 markers at 30% exactly, ended with 7.2 million, listed 33,006
+  nets over every unit with a pin that no wire reaches, and stopped with signal 11 before writing its
+  report. The stage touches 108 nets, so the fault acts on the whole design; the first suspect, not
+  yet shown, is the stage's new access-point computation moving untouched cells' access points away
+  from their wires (runs/route_11.rst). With it working, the remaining setup, hold, slew
   and load misses and the Gray leaves would go in one round.
 - Detailed routing: 8,230 violations after three iterations (`route_11`); DRC and LVS fail with them
   (485 shorts). The markers sit over the framer of `u_rx_link` and over `u_tx_lanes` in every pass
