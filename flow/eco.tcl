@@ -4,8 +4,11 @@
 # access points for the new cells, and detailed routing. The router keeps every net that still has its
 # wires: its first three iterations route only the nets without wires (incremental mode), so the
 # violations that the routing stage left elsewhere stay as they were. On route_9's database its first
-# iteration reported no violation by 20% of its work; an earlier form of this script on route_5's
-# database had reported 2.7 million by 30%, for a cause that was not found. Fill is the final stage's.
+# iteration reported no violation by 20% of its work, but on route_11's it reported 2.8 million by 30%
+# (as on route_5) and 7.2 million at the end of the iteration, with 33,006 nets in every unit left with
+# a pin that no wire reaches, and crashed: the stage is not yet the final stage's input. The first
+# suspect is the pin_access call below moving untouched cells' access points (runs/route_11.rst).
+# Fill is the final stage's.
 source $::env(REPO_DIR)/flow/load.tcl
 source $::env(REPO_DIR)/flow/clock_report.tcl
 source $::env(REPO_DIR)/flow/lane_slices.tcl
