@@ -105,15 +105,12 @@ $(eval $(call stage,4_2_cts,$(RESULTS)/4_1_scan.odb,clock_tree.tcl clock_trunk.t
 $(eval $(call stage,4_3_cts_repair,$(RESULTS)/4_2_cts.odb,cts_repair.tcl clock_report.tcl lane_slices.tcl clock_balance.tcl tie_constants.tcl,$(BOTH_CORNERS)))
 $(eval $(call stage,5_1_global_route,$(RESULTS)/4_3_cts_repair.odb,global_route.tcl clock_report.tcl lane_slices.tcl,$(BOTH_CORNERS)))
 $(eval $(call stage,5_2_route,$(RESULTS)/5_1_global_route.odb,detail_route.tcl))
-$(eval $(call stage,6_final,$(RESULTS)/5_2_route.odb,final.tcl clock_report.tcl))
-
-# ECO round on the routed database (repair on extracted parasitics, then only the touched nets routed
-# again; the router's first three iterations leave every net that kept its wires alone), a stage beside
-# the chain. Its repair closes setup and hold on extracted parasitics (route_9: -36.1 to +4.8 ps and
-# -8.0 to +5.1 ps at FF; route_11: -10.7 to +4.7 and -6.2 to +5.0), but its detailed routing reported
-# 2.8 million markers by 30% of its first iteration on route_11, as on route_5 (2.7 million), and was
-# stopped (runs/route_11.rst), so it is not yet the final stage's input.
-$(eval $(call stage,5_3_eco,$(RESULTS)/5_2_route.odb,eco.tcl clock_report.tcl lane_slices.tcl tie_constants.tcl gray_groups.tcl gray_leaves.tcl,$(BOTH_CORNERS)))
+# ECO round on the routed database: repair on extracted parasitics, then the design routed again from
+# its guides (flow/eco.tcl). Its database is the final stage's input. The incremental form of its
+# routing, which kept the untouched nets' wires, ended route_11's trial with 7.2 million markers and a
+# crash (runs/route_11.rst).
+$(eval $(call stage,5_3_eco,$(RESULTS)/5_2_route.odb,eco.tcl clock_report.tcl lane_slices.tcl tie_constants.tcl gray_groups.tcl gray_leaves.tcl clock_leaves.tcl,$(BOTH_CORNERS)))
+$(eval $(call stage,6_final,$(RESULTS)/5_3_eco.odb,final.tcl clock_report.tcl))
 
 # Pin access (in global routing) and detailed routing are most of the run time, so they take twelve
 # of the fifteen cores unless ROUTE_THREADS says otherwise (the router's memory grows with its threads)

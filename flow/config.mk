@@ -141,11 +141,19 @@ export ROUTING_LAYER_ADJUSTMENTS = M2 0.45 M3 0.35 M4 0.20 M5 0.10 M6 0.10 M7 0.
 # bought with the fewer violations that the padding and the spread lane cells should leave.
 export DETAIL_ROUTE_ITERATIONS = 3
 
-# ECO round on the routed database (flow/eco.tcl): hold margin on extracted parasitics, and the
-# router's iterations, which also go on with the violations that the routing stage left
-export ECO_HOLD_MARGIN_PS = 5
+# ECO round on the routed database (flow/eco.tcl): setup and hold margins on extracted parasitics. The
+# stage routes the design again from the kept guides, which changed slack by up to 7 ps in the router's
+# own note; route_11's repair at margins 0 and 5 ps ended at +4.7 ps setup and +5.0 ps hold before the
+# new wires, so both margins are 10 ps. Sign-off's shift-mode hold misses (route_11: -4.2 ps at FF) are
+# the same paths as func's (the same -4.18 ps at u_rx_queue's SRAM write data), so func's repair covers them.
+export ECO_SETUP_MARGIN_PS = 10
+export ECO_HOLD_MARGIN_PS = 10
 # Slew and load margins of the ECO's repair on extracted parasitics, in percent, against sign-off's own
 # extraction of the same wires
 export ECO_SLEW_MARGIN = 5
 export ECO_CAP_MARGIN  = 5
+# Clock leaves whose register sinks see more than this slew at the slow corner get a sibling buffer
+# (flow/clock_leaves.tcl). Sign-off's limit is 60 ps at TT; route_11's slowest pins read 6 to 12% more at SS.
+export ECO_CLOCK_SLEW_PS = 60
+# Iterations of the ECO's detailed route, which routes the whole design again (as DETAIL_ROUTE_ITERATIONS)
 export ECO_ROUTE_ITERATIONS = 3

@@ -1,13 +1,16 @@
-# ECO on the routed database: timing repair on extracted parasitics, then the touched nets are routed again.
-# One round: extraction of the routed wires, setup and hold repair, legalization of the new and resized
-# cells only, the wires of every net whose pins moved or changed destroyed, incremental global routing,
-# access points for the new cells, and detailed routing. The router keeps every net that still has its
-# wires: its first three iterations route only the nets without wires (incremental mode), so the
-# violations that the routing stage left elsewhere stay as they were. On route_9's database its first
-# iteration reported no violation by 20% of its work, but on route_11's it reported 2.8 million by 30%
-# (as on route_5) and 7.2 million at the end of the iteration, with 33,006 nets in every unit left with
-# a pin that no wire reaches, and crashed: the stage is not yet the final stage's input. The first
-# suspect is the pin_access call below moving untouched cells' access points (runs/route_11.rst).
+# ECO on the routed database: timing repair on extracted parasitics, then the design routed again.
+# One round: extraction of the routed wires, the Gray source flops joined onto one leaf, constant nets
+# tied, clock leaves with slow edges split, slew, load, setup and hold repair, legalization of the new
+# and resized cells only, incremental global routing of the nets whose pins moved or changed, then
+# every signal wire destroyed (the global-route guides kept) and the design routed in detail again
+# from those guides, with access points computed anew.
+#
+# Why every wire: an incremental detailed route, which keeps the nets that still have their wires, ran
+# on route_11's database to 7.2 million markers at the end of its first iteration, with 33,006 nets in
+# every unit left with a pin that no wire reaches, and crashed (runs/route_11.rst); the stage touched
+# 108 nets. The router's own note for a routed block says the same of untouched nets (a pin without an
+# access point) and that routing again from the kept guides served with slack within 7 ps. The repair's
+# margins (ECO_SETUP_MARGIN_PS, ECO_HOLD_MARGIN_PS) cover that change of the wires.
 # Fill is the final stage's.
 source $::env(REPO_DIR)/flow/load.tcl
 source $::env(REPO_DIR)/flow/clock_report.tcl
@@ -15,6 +18,7 @@ source $::env(REPO_DIR)/flow/lane_slices.tcl
 source $::env(REPO_DIR)/flow/tie_constants.tcl
 source $::env(REPO_DIR)/flow/gray_groups.tcl
 source $::env(REPO_DIR)/flow/gray_leaves.tcl
+source $::env(REPO_DIR)/flow/clock_leaves.tcl
 
 set ::clock_tree_built 1
 read_sdc $::env(REPO_DIR)/constraints/func.sdc
@@ -47,9 +51,12 @@ set gray_clock_nets [join_gray_launch_leaves $block]
 # route_9's 697 ps of slew at SS were on such nets in u_tx_dll, which repair_design does not touch
 tie_constant_nets $::env(TIE_SPAN_UM)
 read_sdc $::env(REPO_DIR)/constraints/func.sdc
+# Clock leaves whose sinks see more than ECO_CLOCK_SLEW_PS at the slow corner get a sibling buffer
+# (flow/clock_leaves.tcl); sign-off's limit is 60 ps at TT, missed on two leaves in route_11
+set split_clock_nets [split_slow_clock_leaves $block $::env(ECO_CLOCK_SLEW_PS)]
 # Slew, load and fanout on the routed wires, with a small margin against sign-off's own extraction
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
-repair_timing -setup -skip_pin_swap -repair_tns 100
+repair_timing -setup -skip_pin_swap -repair_tns 100 -setup_margin $::env(ECO_SETUP_MARGIN_PS)
 set delay_cells [get_lib_cells {*/HB?xp67_ASAP7_75t_R}]
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS)
@@ -73,7 +80,7 @@ foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement
 
 set touched {}
-foreach name [concat $::tie_touched_nets $gray_clock_nets] {
+foreach name [concat $::tie_touched_nets $gray_clock_nets $split_clock_nets] {
   set net [$block findNet $name]
   if {$net ne "NULL"} { dict set touched $name $net }
 }
@@ -96,14 +103,27 @@ dict for {name net} $touched {
   }
 }
 puts "eco: $changed new, moved or resized cells; wires of $destroyed nets destroyed"
-puts $summary "\n$changed new, moved or resized cells; wires of $destroyed nets destroyed"
+puts $summary "\n$changed new, moved or resized cells; wires of $destroyed touched nets destroyed"
 
 global_route -end_incremental -allow_congestion -verbose \
   -congestion_report_file $::env(REPORTS_DIR)/5_3_congestion.rpt
-# Access points for the new and moved cells (the routing stage's are stored in the database)
+
+# Every other signal wire too; the guides of every net stay in the database
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr rerouted
+  }
+}
+puts "eco: wires of $rerouted more nets destroyed, to be routed again from their guides"
+puts $summary "wires of $rerouted more nets destroyed, routed again from their guides"
 pin_access
 detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt -no_pin_access \
   -droute_end_iter [expr {$::env(ECO_ROUTE_ITERATIONS) - 1}] -drc_report_iter_step 1 -verbose 1
+check_antennas -report_file $::env(REPORTS_DIR)/5_3_antennas.txt
 write_db $::env(OUTPUT)
 
 puts $summary "\nCells"

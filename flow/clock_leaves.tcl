@@ -1,0 +1,100 @@
+# Clock leaves whose sinks see too slow a clock edge on the routed wires get a sibling buffer.
+#
+# Sign-off limits the clock slew at every clock pin to 60 ps at TT. route_11 missed it on 9 pins of two
+# leaves, each a BUFx12 driving 30 flops: u_rx_link's framer leaf (82.2 ps at TT, 87.2 at SS, sinks over
+# 37 x 14 um in the most congested part of the core) and a tx_clk leaf of the transmit FIFO's output
+# register (60.9 ps at TT, 67.9 at SS, sinks over 57 x 26 um). The leaf buffer is already the largest
+# that the tree uses, and the slew is that of the wire, so the leaf is split: a second buffer of the same
+# cell, driven by the same parent net (so that the sinks keep their depth in the tree), takes the half of
+# the sinks on the far side of the median along the leaf's longer extent, and stands at their centroid.
+# The flow has no TT view, so the criterion is the slew at the slowest loaded corner, which route_11 put
+# 6 to 12% above TT's on these pins.
+#
+# Returns the names of the nets that changed (the parent, the leaf and the new leaf), for the caller to
+# route again. Needs parasitics (read_spef or an estimate) and the functional constraints loaded.
+proc split_slow_clock_leaves {block limit_ps} {
+  set changed {}
+  set split 0
+  set examined 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} continue
+    set driver ""
+    set sinks {}
+    foreach term [$net getITerms] {
+      if {[$term getIoType] eq "OUTPUT"} { set driver $term; continue }
+      set master [[$term getInst] getMaster]
+      # Register clock pins only: a clock gate's input is not a leaf sink
+      if {[$master isBlock] || ![regexp {^(SDF|DFF|ASYNC_DFF|DHL|DLL)} [$master getName]]} { set sinks {}; break }
+      lappend sinks $term
+    }
+    if {$driver eq "" || [llength $sinks] < 4} continue
+    set cell [[$driver getInst] getMaster]
+    if {![regexp {^BUFx} [$cell getName]]} continue
+    incr examined
+    set worst 0.0
+    foreach term $sinks {
+      set pin [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]]
+      set slew [get_property $pin slew_max]
+      if {$slew eq ""} { error "split_slow_clock_leaves: no slew on [get_full_name $pin]" }
+      set worst [expr {max($worst, $slew)}]
+    }
+    if {$worst <= $limit_ps} continue
+
+    # The parent net: the one on the leaf buffer's input
+    set parent [[[$driver getInst] findITerm A] getNet]
+    if {$parent eq "NULL"} { error "split_slow_clock_leaves: [[$driver getInst] getName] has no input net" }
+    # Sinks ordered along the longer extent of the leaf; the half away from the driver moves
+    set xs {}
+    set ys {}
+    set points {}
+    foreach term $sinks {
+      lassign [[$term getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+      lappend points [list $term $x $y]
+    }
+    set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs])
+                    >= ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 1 : 2}]
+    set points [lsort -integer -index $axis $points]
+    set half [expr {[llength $points] / 2}]
+    lassign [[$driver getInst] getLocation] dx dy
+    set first [lrange $points 0 [expr {$half - 1}]]
+    set second [lrange $points $half end]
+    set median [lindex [lindex $points $half] $axis]
+    set driver_at [expr {$axis == 1 ? $dx : $dy}]
+    set moving [expr {$driver_at < $median ? $second : $first}]
+
+    set name [$net getName]
+    # Plain names: a leaf net inside a module carries escaped hierarchy characters
+    incr split
+    set new_name "clknet_split_$split"
+    set new_net [odb::dbNet_create $block $new_name]
+    $new_net setSigType CLOCK
+    set buffer [odb::dbInst_create $block $cell "clkbuf_split_$split"]
+    set cx 0
+    set cy 0
+    foreach point $moving {
+      lassign $point term x y
+      incr cx $x
+      incr cy $y
+      $term disconnect
+      $term connect $new_net
+    }
+    set cx [expr {$cx / [llength $moving]}]
+    set cy [expr {$cy / [llength $moving]}]
+    $buffer setLocation $cx $cy
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $parent
+    foreach term [$buffer getITerms] {
+      if {[$term getIoType] eq "OUTPUT" && [$term getSigType] ni {POWER GROUND}} { $term connect $new_net }
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    puts [format "split_slow_clock_leaves: %s (%s, %d sinks, %.1f ps) gives %d sinks to %s at (%.1f, %.1f) um" \
+            $name [$cell getName] [llength $sinks] $worst [llength $moving] [$buffer getName] \
+            [expr {double($cx) / $dbu}] [expr {double($cy) / $dbu}]]
+    lappend changed [$parent getName] $name $new_name
+  }
+  if {$examined == 0} { error "split_slow_clock_leaves: no clock leaf found" }
+  puts "split_slow_clock_leaves: $examined leaves examined, $split split at $limit_ps ps"
+  return [lsort -unique $changed]
+}
