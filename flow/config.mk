@@ -155,5 +155,9 @@ export ECO_CAP_MARGIN  = 5
 # Clock leaves whose register sinks see more than this slew at the slow corner get a sibling buffer
 # (flow/clock_leaves.tcl). Sign-off's limit is 60 ps at TT; route_11's slowest pins read 6 to 12% more at SS.
 export ECO_CLOCK_SLEW_PS = 60
+# Clock trunk buffers on a rail's stub, beyond the last via stack before a row end, move to within this
+# distance of that stack (flow/rail_stubs.tcl): a quarter of the 10.8 um strap pitch of each net, where
+# a cell inside the core is at most 5.4 um from a stack on each side
+export ECO_RAIL_STUB_UM = 2.7
 # Iterations of the ECO's detailed route, which routes the whole design again (as DETAIL_ROUTE_ITERATIONS)
 export ECO_ROUTE_ITERATIONS = 3

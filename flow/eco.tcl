@@ -19,6 +19,7 @@ source $::env(REPO_DIR)/flow/tie_constants.tcl
 source $::env(REPO_DIR)/flow/gray_groups.tcl
 source $::env(REPO_DIR)/flow/gray_leaves.tcl
 source $::env(REPO_DIR)/flow/clock_leaves.tcl
+source $::env(REPO_DIR)/flow/rail_stubs.tcl
 
 set ::clock_tree_built 1
 read_sdc $::env(REPO_DIR)/constraints/func.sdc
@@ -45,6 +46,10 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+# Clock trunk buffers on a rail's stub beyond its last via stack move to within ECO_RAIL_STUB_UM of it
+# (flow/rail_stubs.tcl): route_11's worst VSS drop was two of them at a row end
+set stub_moves [move_trunk_buffers_off_rail_stubs $block $::env(ECO_RAIL_STUB_UM)]
+set stub_moved [dict keys $stub_moves]
 # Each Gray bus's source flops on one clock leaf (flow/gray_leaves.tcl), ahead of the repair
 set gray_clock_nets [join_gray_launch_leaves $block]
 # Constant nets that span more than TIE_SPAN_UM get a tie cell beside their loads (flow/tie_constants.tcl);
@@ -68,7 +73,7 @@ report_clock_checks $summary
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"
+  if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED" && $inst ni $stub_moved
       && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
@@ -77,6 +82,12 @@ foreach inst [$block getInsts] {
 join_lane_slices $block
 legalize
 foreach inst $locked { $inst setPlacementStatus PLACED }
+set dbu [$block getDbUnitsPerMicron]
+dict for {inst status} $stub_moves {
+  $inst setPlacementStatus $status
+  lassign [$inst getLocation] x y
+  puts [format "eco: %s legalized at (%.2f, %.2f) um" [$inst getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
 check_placement
 
 set touched {}
