@@ -10,6 +10,10 @@
 # The flow has no TT view, so the criterion is the slew at the slowest loaded corner, which route_11 put
 # 6 to 12% above TT's on these pins.
 #
+# A Gray bus's source flops stay on the original leaf, so that each bus still launches from one buffer
+# (flow/gray_leaves.tcl leaves them in ::gray_source_flops; a tx_clk leaf of route_11 holds the transmit
+# FIFO's read pointer).
+#
 # Returns the names of the nets that changed (the parent, the leaf and the new leaf), for the caller to
 # route again. Needs parasitics (read_spef or an estimate) and the functional constraints loaded.
 proc split_slow_clock_leaves {block limit_ps} {
@@ -63,6 +67,12 @@ proc split_slow_clock_leaves {block limit_ps} {
     set median [lindex [lindex $points $half] $axis]
     set driver_at [expr {$axis == 1 ? $dx : $dy}]
     set moving [expr {$driver_at < $median ? $second : $first}]
+    if {[info exists ::gray_source_flops]} {
+      set moving [lmap point $moving {
+        if {[[lindex $point 0] getInst] in $::gray_source_flops} continue
+        set point
+      }]
+    }
 
     set name [$net getName]
     # Plain names: a leaf net inside a module carries escaped hierarchy characters

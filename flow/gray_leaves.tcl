@@ -4,14 +4,17 @@
 # 17 of the 18 buses; 4 bits on one leaf of a read pointer's gated clock and 1 on the next), and the
 # bus's bit-to-bit skew then carries the two leaves' arrival difference. Every source flop of a bus is
 # moved here onto the leaf that clocks most of them, so that all its bits launch from one buffer.
-# Returns the names of the clock nets that changed, for the caller to route again.
+# Returns the names of the clock nets that changed, for the caller to route again. Every source flop
+# found is left in ::gray_source_flops, so that later steps keep each bus on its leaf.
 proc join_gray_launch_leaves {block} {
+  set ::gray_source_flops {}
   set buses {}
   foreach inst [$block getInsts] {
     if {![regexp {^(.*(read_pointer_sync|write_pointer_sync|u_wr_sync|u_rd_sync))/meta} [$inst getName] -> bus]} continue
     set source [gray_source_flop [$inst findITerm D]]
     if {$source eq ""} { error "join_gray_launch_leaves: no Gray source flop behind [$inst getName]" }
     dict lappend buses $bus $source
+    lappend ::gray_source_flops $source
   }
   set changed {}
   set moved 0
