@@ -5,8 +5,8 @@ The plan was reviewed against the requirements by reading only, working concrete
 That gave R1 to R16. The revised plan was reviewed the same way, which gave S1 to S5, D1 to D5
 came up while the specification was written, and D6 in verification of the framer. The core_clk
 trunk, an architecture change after the first full pass, was reviewed the same way by a reader who
-had no part in it, which gave T1 to T8. F1 and F2 came from reading the sign-off reports of the routed
-databases (runs/route_11.rst). Each row gives the failing case, its severity, the fix
+had no part in it, which gave T1 to T8. F1 to F4 came from reading the sign-off reports of the routed
+databases (runs/route_11.rst, runs/route_12.rst). Each row gives the failing case, its severity, the fix
 now in the specification (or the reason for none) and the bench run or flow run that covers it. A
 bench run is named by its plusargs. "Not tested" means that no run or script checks the case yet.
 
@@ -291,6 +291,25 @@ bench run is named by its plusargs. "Not tested" means that no run or script che
        carries the leaves' arrival difference (25 flops of 17 buses on ``route_9`` and ``route_11``).
      - medium
      - The ECO stage moves each bus's source flops onto the leaf that clocks most of them
-       (``flow/gray_leaves.tcl``). Not yet in a routed database: the ECO stage's routing does not
-       work yet.
-     - not tested (``make checks`` Gray tables once the ECO stage routes)
+       (``flow/gray_leaves.tcl``), and its clock leaf split (F3) leaves them on their leaf.
+     - the Gray tables of ``make checks`` on the ECO stage's routed database (``route_12``)
+   * - F3
+     - A leaf buffer of the tree, already the largest cell that the tree uses (BUFx12), drives 30 flops
+       spread over 37 x 14 to 57 x 26 um, and the edge at its far sinks is slower than sign-off's 60 ps
+       at TT: 82.2 ps on 9 pins of the framer's leaf (``route_11``), 85.1 ps on a tx_clk leaf
+       (``route_9``).
+     - medium
+     - The ECO stage gives every leaf whose sinks read more than 60 ps at SS on the routed wires a
+       sibling buffer on the same parent net, which takes the far half of the sinks
+       (``flow/clock_leaves.tcl``): five leaves on ``route_11``'s database.
+     - sign-off's clock-pin slew in ``clocks`` on ``route_12``
+   * - F4
+     - A row that ends at a macro carries its rails past the last M5 strap of their net to the row end,
+       fed from that one via stack; three BUFx24 trunk buffers stood 7.7 um out on such a stub, and the
+       rail's VSS drop rose from 3.6 mV at the stack to 21.1 mV at them (3.007%, ``route_11``).
+     - medium
+     - The ECO stage moves every trunk buffer that stands on a stub farther than 2.7 um from its last
+       stack to 2.7 um from it (``flow/rail_stubs.tcl``): six of 51 on ``route_11``'s database. The
+       grid itself is unchanged; a via stack at each row end beside a macro would close the case at
+       its cause, and needs a new floorplan.
+     - sign-off's ``ir`` on ``route_12``
