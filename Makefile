@@ -11,7 +11,7 @@ include tests/netlist/netlist.mk
 include scripts/checks.mk
 
 .PHONY: all picture bench bench-mutants bench-inside ppm-skew bench-cases unit test-model model early early-global ci \
-        check-lock signoff
+        check-lock signoff release
 
 all: place
 
@@ -92,6 +92,12 @@ picture: $(PICTURE_DATABASE)
 
 check-lock:
 	signoff lock
+
+# The release run: every check with the release bars (an open item fails), on the database that
+# `make signoff` built. The signoff command compares a release's figures with runs/signoff.csv and does
+# not take --record in the same run, so `make signoff` (which records) comes first.
+release:
+	signoff run $(CONFIG) --out build/signoff/release -j $(JOBS) --release
 
 ci: bench-mutants unit test-model ci-place check-floorplan-cases check-views-cases check-scan-hold checks-case-scan-hold \
     early-global

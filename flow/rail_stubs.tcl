@@ -43,6 +43,11 @@ proc move_trunk_buffers_off_rail_stubs {block max_um} {
   set examined 0
   foreach inst [$block getInsts] {
     if {![string match clkbuf_trunk_* [$inst getName]]} continue
+    # The pin buffer stands beside the core_clk port by design (flow/clock_trunk.tcl). On route_12 the
+    # step moved it 6.4 um east, off the west end of its rails, and its output net, the trunk's first
+    # 73 um to clkbuf_trunk_root_1, was routed again with 8.7 fF more and 21.6 ps more wire delay at SS,
+    # which every core_clk sink carried (insertion +27 ps, runs/route_12.rst).
+    if {[$inst getName] eq "clkbuf_trunk_pin"} continue
     incr examined
     set box [$inst getBBox]
     set cx [expr {([$box xMin] + [$box xMax]) / 2}]

@@ -125,6 +125,7 @@ model` only). `build/` holds every generated file and is never committed.
 | `make gds`, `make spef`, `make views` | the GDS, the SPEF of each corner, and the hand-off views (GDS, LEF, Liberty per corner, netlists, SPEF, SDC for both modes) in build/views |
 | `make checks`, `make reset-x`, `make scan-shift` | the project's own checks on the final database (Gray buses, clock insertion and skew, SLVT share, slice density) and on the scan cells' Liberty functions behind the `shift` exception, the four-state reset simulation and the scan shift simulation; `checks-cases`, `netlist-cases` and `check-views-cases` run their bad inputs |
 | `make signoff` | everything from a clean checkout to GDS and parasitics, then `signoff run` in full with its figures written to runs/signoff.csv, with the views, their read-back and every own check and its bad inputs beside it (hours, outside CI) |
+| `make release` | `signoff run --release` in full on the database that `make signoff` built, after it (the release compares its figures with runs/signoff.csv, which `make signoff` writes); every open item fails it |
 | `make check-views`, `make readback-cases` | every hand-off view read back by the tool that consumes it, and each check on a bad input |
 | `make pin-map` | the block's pins by edge, from the final database, for the integration notes |
 | `make stage-times` | wall time and peak memory of each flow stage that has run |
