@@ -100,3 +100,11 @@ By the module of each marker's first net (``5_3_eco_drc.rpt``): ``u_rx_link`` 2,
 the same places and nearly the same count as ``route_11``'s routing stage (8,230), as a route from the
 same guides should give. So the stage now ends with a database, and the routing, DRC and LVS misses
 are the routing stage's, unchanged.
+
+What the markers sit on: the cells of the final database counted per 20 um tile (fill, taps and
+macros left out; a scratch script, not committed). Over the 124 tiles with cells the mean is 47.2% of
+the area in cells and 10.9 signal pins per um2; the six tiles with the most markers hold 16.6 to 19.1
+pins per um2 at 52.6 to 66.6% cell area, each of one unit's logic (``u_tx_lanes`` at (220, 60),
+(220, 40) and (240, 60); ``u_rx_link`` at (120, 120), (120, 100) and (140, 120)). The markers follow the
+pin density more than the cell area, but not pin density alone: the tile (40, 40) in the lane slices
+holds 19.4 pins per um2 and few markers.
