@@ -136,10 +136,14 @@ export CLOCK_BALANCE_CELL      = BUFx4_ASAP7_75t_SL
 # M7, with overflow only in lane 0's slice (runs/groute_5.rst).
 export ROUTING_LAYER_ADJUSTMENTS = M2 0.45 M3 0.35 M4 0.20 M5 0.10 M6 0.10 M7 0.05
 
-# Detailed routing: iterations in one pass (the tool's default is 64). Two iterations left 54,330 and
-# then 12,737 violations in 1 h 40 min at 12 threads on route_5 (runs/route_5.rst); the third is
-# bought with the fewer violations that the padding and the spread lane cells should leave.
-export DETAIL_ROUTE_ITERATIONS = 3
+# Detailed routing: iterations in one pass (the tool's default is 64). The router's schedule
+# (FlexDR::strategy() in OpenROAD's detailed router) rips up and routes every net again in its first
+# three iterations (ripup mode ALL, at offsets 0, -2 and -5); only from the fourth on does it work on the
+# markers alone (mode DRC) with rising marker costs. Every pass up to route_12 stopped after the third,
+# so the router's repair iterations never ran. This stage's wires serve only as the parasitics on which
+# the ECO stage repairs, since that stage routes the whole design again from the guides: one iteration
+# gives every net its wires (route_11: 49,889 markers, 20 minutes) and saves the 40 minutes of the other two.
+export DETAIL_ROUTE_ITERATIONS = 1
 
 # ECO round on the routed database (flow/eco.tcl): setup and hold margins on extracted parasitics. The
 # stage routes the design again from the kept guides, which changed slack by up to 7 ps in the router's
@@ -159,5 +163,7 @@ export ECO_CLOCK_SLEW_PS = 60
 # distance of that stack (flow/rail_stubs.tcl): a quarter of the 10.8 um strap pitch of each net, where
 # a cell inside the core is at most 5.4 um from a stack on each side
 export ECO_RAIL_STUB_UM = 2.7
-# Iterations of the ECO's detailed route, which routes the whole design again (as DETAIL_ROUTE_ITERATIONS)
-export ECO_ROUTE_ITERATIONS = 3
+# Iterations of the ECO's detailed route, which routes the whole design again from the guides and is
+# the final stage's input: the router's three full passes (route_12: 50,202, 9,486 and 8,534 markers in
+# 61 minutes), then seven of its marker-repair iterations; the router stops early at no marker
+export ECO_ROUTE_ITERATIONS = 10
