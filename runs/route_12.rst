@@ -108,3 +108,38 @@ pins per um2 at 52.6 to 66.6% cell area, each of one unit's logic (``u_tx_lanes`
 (220, 40) and (240, 60); ``u_rx_link`` at (120, 120), (120, 100) and (140, 120)). The markers follow the
 pin density more than the cell area, but not pin density alone: the tile (40, 40) in the lane slices
 holds 19.4 pins per um2 and few markers.
+
+The own checks on the final database
+------------------------------------
+
+``make final gds spef`` and ``make checks`` on the ECO stage's database (commit 3a7ab9a's flow):
+
+- Gray buses at SS: worst skew 153.5 ps on lane 5's read pointer (at most 150, missed; ``route_11``
+  154.0), largest delay 236.1 ps; at FF 85.9 and 118.5 ps (met).
+- core_clk insertion at SS: 359.2 ps mean and 394.9 ps largest (at most 350, missed, 27 ps more than
+  ``route_11`` on every sink alike), skew 67.7 ps; tx_clk skew 42.3 ps.
+- The views were built and read back, and every bad-input case of the view checks failed as it must.
+
+The uniform 27 ps were traced to the rail-stub step: it moved ``clkbuf_trunk_pin``, the first buffer
+after the core_clk pin, from x 3.13 to 9.50 um, and the net ``clknet_trunk_pin`` from it to
+``clkbuf_trunk_root_1`` was routed again over 73 um with 8.7 fF more and 21.6 ps more wire delay at
+SS; every core_clk sink lies behind that net. Commit 236d20e leaves that buffer where the trunk
+script put it.
+
+The full ``signoff run --record`` on this database had passed lock, size, gatesim (24 of 24), rtl,
+placement and grid by 1,581 s when the machine was stopped; it did not finish, so ``route_12`` has no
+sign-off verdict and no row in ``runs/signoff.csv``. The release run, which must follow a recorded
+run, did not run.
+
+What it decided
+---------------
+
+- The ECO stage ends with a database: the incremental routing fault of ``route_11`` is avoided by
+  routing the whole design again from the guides, at the cost of a second full detailed route.
+- Moving clock trunk buffers is not free: the pin buffer's move cost 27 ps of insertion (236d20e),
+  and the legalizer left two of the six moved buffers on their stubs.
+- Every detailed route so far ran three iterations. The router's schedule (``FlexDR::strategy()`` in
+  OpenROAD's detailed router) spends its first three on full rip-up passes and starts its
+  marker-repair iterations at the fourth, so the ~8,000 markers left in every pass since ``route_8``
+  are what the full passes leave, before any repair iteration. The next pass (commit 56db425) gives
+  the ECO stage's route ten iterations and the routing stage one.
