@@ -386,7 +386,9 @@ reaches only DL_Init1 and ``fab_tx_ready`` stays low, and outputs are not checke
 are asserted. The cell models have no delays or timing checks. The scan run checks shift only, not
 capture, and the first chain length of outputs (the flops' power-up contents) is not compared. The
 Gray skew is read strictly, as the latest late arrival against the earliest early arrival with the
-5% derates. The extraction rules are one set, so the fast SPEF is a copy of the slow one.
+5% derates. That holds the launch clock path that every bit of a bus shares at both its late and its
+early derate, which no one clock edge can have at once; the report gives that share (the late minus
+the early arrival at the last common clock pin) in a column of its own, and the judged skew keeps it. The extraction rules are one set, so the fast SPEF is a copy of the slow one.
 
 Protocol models
 ---------------

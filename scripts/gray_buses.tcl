@@ -16,6 +16,41 @@ foreach synchronizer $synchronizers {
   }
 }
 
+# Driver pins of the clock network from a register's clock pin back to the clock's source, the
+# source first: each step goes from a pin to the driver of its net, then to that cell's clock input
+proc clock_path_pins {clock_pin} {
+  set pins {}
+  set pin $clock_pin
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} break
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} break
+    set driver [lindex $driver 0]
+    set pins [linsert $pins 0 [get_full_name $driver]]
+    set inputs {}
+    foreach input [get_pins -quiet -of_objects [get_cells -of_objects $driver] -filter "direction == input"] {
+      if {[llength [get_property $input clocks]]} { lappend inputs $input }
+    }
+    if {[llength $inputs] != 1} break
+    set pin [lindex $inputs 0]
+  }
+  return $pins
+}
+
+# The last pin that every bit's launch clock path passes through, or "" where they share none
+proc common_clock_pin {clock_pins} {
+  set paths [lmap clock_pin $clock_pins {clock_path_pins $clock_pin}]
+  set common ""
+  for {set i 0} {1} {incr i} {
+    set pin [lindex $paths 0 $i]
+    if {$pin eq ""} break
+    foreach path $paths { if {[lindex $path $i] ne $pin} { return $common } }
+    set common $pin
+  }
+  return $common
+}
+
 set results {}
 set problems {}
 set worst_skew 0.0
@@ -26,6 +61,7 @@ dict for {bus pins} $buses {
   set delays {}
   set launch_clocks {}
   set capture_clocks {}
+  set launch_pins {}
   foreach pin $pins {
     set flop [get_cells -of_objects $pin]
     set capture_list [get_property [get_pins -of_objects $flop -filter "is_register_clock"] clocks]
@@ -61,6 +97,7 @@ dict for {bus pins} $buses {
     }
     lappend late $data_late
     lappend early $data_early
+    lappend launch_pins $launch_pin
     lappend delays [expr {$data_late - $clock_late}]
   }
   if {[llength $delays] != [llength $pins]} continue
@@ -70,8 +107,19 @@ dict for {bus pins} $buses {
   set worst_skew [expr {max($worst_skew, $skew)}]
   set worst_delay [expr {max($worst_delay, $delay)}]
   set late_spread [expr {[tcl::mathfunc::max {*}$late] - [tcl::mathfunc::min {*}$late]}]
+  # Not judged: the late minus the early arrival at the last clock pin common to every bit's launch
+  # path, which the strict skew counts at both its late and its early derate although it has one
+  # delay at each edge (common path pessimism)
+  set common_pin [common_clock_pin $launch_pins]
+  set credit 0.0
+  if {$common_pin ne ""} {
+    set common_late [arrival [get_pins $common_pin] [lindex $launch_clocks 0] max 1]
+    set common_early [arrival [get_pins $common_pin] [lindex $launch_clocks 0] min 1]
+    if {$common_late ne "" && $common_early ne ""} { set credit [expr {$common_late - $common_early}] }
+  }
   dict set results $bus [list [lindex [lsort -unique $launch_clocks] 0] [lindex [lsort -unique $capture_clocks] 0] \
-                         [llength $pins] [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late] $skew $late_spread $delay]
+                         [llength $pins] [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late] $skew $late_spread $delay \
+                         $credit]
   if {[llength [lsort -unique $launch_clocks]] != 1 || [llength [lsort -unique $capture_clocks]] != 1} {
     lappend problems "$bus crosses between more than one pair of clocks"
   }
@@ -85,14 +133,16 @@ puts $report ""
 puts $report "Skew is the latest late arrival minus the earliest early arrival over the bus's first-stage D pins,"
 puts $report "rise and fall, launch clock insertion included, with the SDC's derates. Delay is the late arrival at"
 puts $report "the D pin minus the late arrival at the launching flop's clock pin, for the bus's slowest bit. The"
-puts $report "late spread, between late arrivals alone, is given for comparison and is not judged."
+puts $report "late spread, between late arrivals alone, is given for comparison and is not judged. Common path is"
+puts $report "the late minus the early arrival at the last clock pin shared by every bit's launching flop, which the"
+puts $report "skew holds at both derates; it is given for comparison and is not taken off the judged skew."
 puts $report ""
-puts $report [format "%-46s %-8s %-8s %4s %11s %10s %9s %12s %10s" bus from to bits "early (ps)" "late (ps)" "skew (ps)" \
-              "late spread" "delay (ps)"]
+puts $report [format "%-46s %-8s %-8s %4s %11s %10s %9s %12s %10s %12s" bus from to bits "early (ps)" "late (ps)" "skew (ps)" \
+              "late spread" "delay (ps)" "common path"]
 dict for {bus row} $results {
-  lassign $row launch capture bits low high skew late_spread delay
-  puts $report [format "%-46s %-8s %-8s %4d %11.1f %10.1f %9.1f %12.1f %10.1f" $bus $launch $capture $bits $low $high \
-                $skew $late_spread $delay]
+  lassign $row launch capture bits low high skew late_spread delay credit
+  puts $report [format "%-46s %-8s %-8s %4d %11.1f %10.1f %9.1f %12.1f %10.1f %12.1f" $bus $launch $capture $bits $low \
+                $high $skew $late_spread $delay $credit]
 }
 foreach problem $problems { puts $report "problem: $problem" }
 puts $report ""
