@@ -416,6 +416,28 @@ so every timing figure here is an estimate. Records of the runs are beside this 
      - 8,230 after the third iteration (49,889, 9,374 before)
      - 148,711 standard cells (``make checks``)
      - not summed
+   * - :doc:`route_12`
+     - 7d5bf42
+     - ECO stage on ``route_11``'s routed database: repair on extracted parasitics, five clock leaves split, six trunk buffers moved off rail stubs, then the whole design routed again from its guides (three iterations); own checks; its ``signoff run`` cut off by a machine stop
+     - +11.2 after the ECO's repair, on wire-load estimates for the new nets; not timed by sign-off
+     - not timed by sign-off
+     - not timed by sign-off
+     - +10.0 ps at FF in func after the ECO's repair (210 hold buffers); not timed by sign-off
+     - 0
+     - 8,534 after the third iteration of the ECO's route (50,202, 9,486 before)
+     - not counted
+     - not summed
+   * - :doc:`route_13`
+     - 7d5bf42
+     - whole flow from an empty build folder on a new machine (flow of 56db425): routing stage one iteration, the ECO stage's route ten (the router's repair iterations); full ``signoff run``
+     - +5.4 at sign-off SS; +9.8 at global route; +10.3 after the ECO's repair
+     - 0 at sign-off SS
+     - met at sign-off
+     - -5.2 ps at FF in func (10 endpoints), -2.9 ps at FF in shift (5)
+     - 0
+     - 9 after ten iterations of the ECO's route (50,640, 9,726, 8,317, 314, 28, 23, 22, 22, 9, 9)
+     - 149,006 standard cells (``make checks``)
+     - 23,404 (standard cells)
 
 Stage times
 -----------
@@ -433,6 +455,7 @@ before ``route_5`` did not record them.
      - ``route_9`` (rebuild of ``route_8``)
      - ``route_10`` (beside ``route_9``)
      - ``route_11`` (from ``route_9``'s tree database)
+     - ``route_13`` (new machine, empty build folder)
    * - floorplan, macros, pins, scan swap, regions, grid
      - 5.2 min, 2.0 GB
      - 4.8 min, 2.0 GB
@@ -440,6 +463,7 @@ before ``route_5`` did not record them.
      - 2.5 min, 2.0 GB
      - 2.7 min, 2.0 GB (synthesis copied)
      - ``route_9``'s, not run again
+     - 2.2 min, 2.0 GB (synthesis 3.9 min before)
    * - global placement, resizing, detailed placement
      - 12.5 min, 1.7 GB
      - 21.9 min, 1.7 GB
@@ -447,6 +471,7 @@ before ``route_5`` did not record them.
      - 6.7 min, 1.4 GB (synthesis 4.3 min before)
      - 7.3 min, 1.7 GB
      - ``route_9``'s, not run again
+     - 6.2 min, 1.8 GB
    * - scan chains
      - 4.3 min, 1.4 GB
      - 3.8 min, 1.4 GB
@@ -454,6 +479,7 @@ before ``route_5`` did not record them.
      - 1.5 min, 1.5 GB
      - 1.5 min, 1.5 GB
      - ``route_9``'s, not run again
+     - 1.4 min, 1.5 GB
    * - clock tree
      - 12.1 min, 2.9 GB
      - 11.9 min, 2.8 GB (trunk)
@@ -461,6 +487,7 @@ before ``route_5`` did not record them.
      - 5.7 min, 2.9 GB (trunk)
      - 5.5 min, 2.9 GB (trunk)
      - ``route_9``'s, not run again
+     - 5.1 min, 2.9 GB (trunk)
    * - repair after the tree
      - 53.3 min, 3.0 GB
      - 22.5 min, 2.9 GB
@@ -468,6 +495,7 @@ before ``route_5`` did not record them.
      - 11.3 min, 3.0 GB
      - 11.2 min, 3.0 GB
      - 16.3 min, 3.4 GB (constant nets tied; 35/30% margins)
+     - 12.9 min, 3.4 GB
    * - global route with pin access
      - 21.7 min, 5.1 GB
      - 23.8 min, 5.1 GB
@@ -475,6 +503,7 @@ before ``route_5`` did not record them.
      - 21.0 min, 5.6 GB (hold repair included)
      - 28.2 min, 5.4 GB (slew, load, setup and hold repair)
      - 28.6 min, 5.3 GB (slew, load, setup and hold repair; 1,871 hold buffers in 18 min)
+     - 19.7 min, 5.7 GB (slew, load, setup and hold repair)
    * - detailed route, two iterations
      - 107.0 min, 44.6 GB
      - running at landing
@@ -482,6 +511,7 @@ before ``route_5`` did not record them.
      - 63 min by its log, 46.4 GB sampled (three iterations; its ``.time`` file was lost, runs/route_9.rst)
      - 124.7 min, 45.7 GB (three iterations at 8 threads, beside sign-off, swap in use)
      - 60.0 min, 46.7 GB (three iterations; swap in use)
+     - 19.8 min, 46.7 GB (one iteration); ECO stage 86.9 min, 46.7 GB (repair, then ten routing iterations, 72.7 min; swap up to 20 GB)
    * - final database
      - 5.2 min, 2.1 GB
      - not reached
@@ -489,3 +519,4 @@ before ``route_5`` did not record them.
      - 2.3 min, 2.1 GB
      - 2.9 min, 2.1 GB
      - 2.2 min, 2.1 GB
+     - 2.2 min, 2.3 GB
