@@ -133,8 +133,8 @@ read pointer (limit 150; late spread 77.5 ps; its launch clock path common to th
 at the two derates, given in the new column and not taken off), delay 234.0 ps; at FF 84.1 and
 117.4 ps. core_clk insertion at SS 331.9 ps mean and 372.8 ps largest (limit 350), skew 74.3 ps; at
 FF 275.1 ps largest. SLVT 23.3%, slices 45.0 to 45.8%, the scan-hold proof, reset-x, scan shift and
-every bad-input case pass. The views were being built and read back at landing; their log is
-``build/signoff/views.log``.
+every bad-input case pass. The views were built from this database and read back, and each
+read-back check failed on its bad input (``make views check-views readback-cases`` beside the run).
 
 What it decided
 ---------------

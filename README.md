@@ -11,7 +11,7 @@ scrambled and handed to the PHY on `tx_clk`. The specification is in [doc/](doc/
 
 ![Design after detailed routing](runs/layout_route.png)
 
-The design after detailed routing (run `route_11`, commit 43efd22, RTL 7d5bf42; fill, taps and wires
+The design after detailed routing (run `route_13`, commit 56db425, RTL 7d5bf42; fill, taps and wires
 not drawn), cells coloured by module as the legend gives: receive
 macros in the north-west, replay macros in the north-east, eight lane slices in lane order along the
 south edge. Written by `make picture` (`scripts/layout_picture.py`) from the final database.
@@ -21,18 +21,16 @@ south edge. Written by `make picture` (`scripts/layout_picture.py`) from the fin
 Figures name the run and the commit they come from. Timing and power rest on the typical-only macro
 views, so every timing, power and IR figure is an estimate. The design is flat, so its sign-off
 timing is flat timing: one netlist, one set of parasitics, no block models. The figures below come
-from `route_11` ([runs/route_11.rst](runs/route_11.rst)): `make route` and `make signoff` at 43efd22
-on RTL 7d5bf42, from `route_9`'s tree database (the stages before the repair after the tree did not
-change), with the full `signoff run` (`--record`, runs/signoff.csv) and the views and own checks of
-`make signoff`. Its detailed route ended with 8,230 violations after three iterations, so its timing
-includes the detours of an unfinished route. Rows not touched by routing keep their own runs.
+from `route_13` ([runs/route_13.rst](runs/route_13.rst)): `make signoff JOBS=10` from an empty build
+folder with the flow of 56db425 on RTL 7d5bf42, the full `signoff run --record` (runs/signoff.csv)
+with the views and own checks beside it. Rows not touched by layout keep their own runs.
 
 | target | required | measured | run, commit |
 |---|---|---|---|
-| setup in `func` at SS | WNS 0 at sign-off | core_clk -10.7 ps at SS on 20 endpoints (TNS -55.6 ps; rx_queue `beat_vc` into the VC arbiter's header register); met at TT (+325.0 ps) and FF; `route_9`: -36.1 ps on 82 | route_11 sign-off (43efd22) |
-| hold in `func` | met | -6.2 ps at FF on 16 endpoints (framer `kind_2` to `lcrc_s1_start`); met at SS and TT (+21.7 ps); `route_9`: -8.0 ps on 22 | route_11 sign-off |
-| timing in `shift` | met | setup met at every corner; hold met at SS and TT, -4.2 ps at FF on 3 endpoints (write buffer into an SRAM's data pin) | route_11 sign-off |
-| slew and load | at most 320 ps on data pins; Liberty's load limits | 336 ps at SS on one pin (a hold buffer in `u_rx_queue`), met at TT and FF; one pin at 23.37 fF against 23.04; `route_9`: 697 ps on 43 pins, loads of constant nets, now tied beside their loads | route_11 sign-off |
+| setup in `func` at SS | WNS 0 at sign-off | +5.4 ps at SS (met); +155.2 ps at TT, +204.8 at FF; `route_11`: -10.7 ps on 20 endpoints | route_13 sign-off (56db425) |
+| hold in `func` | met | -5.2 ps at FF on 10 endpoints (u_tx_lanes `gb_left[198]` to u_tx_fifo `row_data[198]`); met at SS (+20.3 ps) and TT (+6.7); `route_11`: -6.2 ps on 16 | route_13 sign-off |
+| timing in `shift` | met | setup met at every corner; hold met at SS and TT, -2.9 ps at FF on 5 endpoints (write buffer into an SRAM's data pin) | route_13 sign-off |
+| slew and load | at most 320 ps on data pins; Liberty's load limits | 631 ps at SS on 15 pins and 27.12 fF against 23.04, at two hold delay cells that the ECO's hold repair put halfway along 130 um write-data nets of `u_rx_queue`; everything else met | route_13 sign-off |
 | receive throughput (workload run) | at least 230 Gb/s | 238.3 Gb/s | bench, 811cf44 |
 | lane pins to Ack/Nak decision | at most 24 core cycles | 23.23 cycles at most (mean 19.20, 7,172 TLPs) at -5,300 ppm and 23.06 (mean 19.23, 7,166 TLPs) at +5,300 ppm, from the first lane to carry a bit of a TLP's last DW to the decision in `rx_dll`, taken by a checker bound inside the design outside sign-off ([doc/ppm_skew.rst](doc/ppm_skew.rst)); 31.6 cycles to the Ack DLLP at the pins, against 40 | test=skew at +-5300 ppm, `make ppm-skew`, 40c8189 |
 | skew run: 5,300 ppm and 5 ns of lane skew | every TLP delivered | passes at +5,300 ppm (30.6 us simulated, 7,166 TLPs received and 5,952 sent) and -5,300 ppm (100.7 us, 7,172 and 5,877, the partner's elastic buffer within 224 to 320 of 512 bits for 100.4 us); no error, Nak or replay | test=skew, 40c8189 |
@@ -40,68 +38,59 @@ includes the detours of an unfinished route. Rows not touched by routing keep th
 | SRAMs | 14 | 2 x 256x128, 4 x 128x64, 8 x 64x64 | |
 | elastic FIFO depth | 8 to 16, at least 14 for 5 ns of skew | 16; peak fill 12 rows in the skew runs | test=skew, `make ppm-skew`, 40c8189 |
 | die area | at most 47,600 um2 | 306.18 x 155.25 um = 47,534 um2, the 301.86 x 150.93 um core fixed at the RTL freeze (54.1% starting utilization on 7d5bf42) | route_6 floorplan (e4b9f4e) |
-| SLVT share | at most 35% | 23.3% of standard cells (34,676 of 148,711) | route_11, `make checks` |
-| lane slice density | at most 70% | 45.0 to 45.8% per slice | route_11, `make checks` |
-| core_clk insertion delay | at most 350 ps | routed, with the trunk: 332.1 ps mean and 369.4 ps largest at SS (missed), 274.3 ps largest at FF | route_11, `make checks` |
-| skew per domain | at most 80 ps | core_clk 69.4 ps at SS and 56.8 ps at FF; rx_clk 25.3 to 35.5, tx_clk 33.9, apb_clk 6.4 at SS | route_11, `make checks` |
-| Gray bus skew and delay at SS and FF | at most 150 ps and 500 ps | 18 buses on routed parasitics; at SS worst skew 154.0 ps on lane 5's read pointer (missed; lanes 1 to 6 at 137 to 154 ps) and delay 237.6 ps; at FF 85.7 and 119.3 ps; one table per corner, `make checks` (`scripts/gray_buses.tcl`) | route_11, `make checks` |
-| static IR drop | at most 3% per rail | VDD 2.18% (15.2 mV), VSS 3.007% (21.1 mV, missed, at two trunk buffers by the replay macros) with 182.2 mW in all, fed where the chip's grid lands on our M9 straps (doc/specification.rst, Power feed points); macros at their stated power; `route_9`: 2.22% and 2.73% on the same grid at the same power | route_11 sign-off power and ir |
-| line and branch coverage | at least 90% each | passes, 3 of 3 items (98.9% of lines, 98.0% of branches at 811cf44) | route_11 sign-off coverage |
-| mutants caught | 26 of 30 and 14 of 20 | passes, 2 of 2 items; one survivor in `rx_queue` (doc/verification.rst) | route_11 sign-off mutants |
-| no control output unknown after reset | none | none of 22 control bits unknown over 398 samples on the final netlist (`make reset-x`) | route_11 |
-| scan shift through every chain | every bit as expected | all 32 chains as expected on the final netlist, 27,035 scan flops, 33,445 bits checked (`make scan-shift`) | route_11 |
+| SLVT share | at most 35% | 23.3% of standard cells (34,687 of 149,006) | route_13, `make checks` |
+| lane slice density | at most 70% | 45.0 to 45.8% per slice | route_13, `make checks` |
+| core_clk insertion delay | at most 350 ps | routed, with the trunk: 331.9 ps mean and 372.8 ps largest at SS (missed), 275.1 ps largest at FF | route_13, `make checks` |
+| skew per domain | at most 80 ps | core_clk 74.3 ps at SS and 59.1 ps at FF; rx_clk 24.6 to 35.6, tx_clk 38.3, apb_clk 7.0 at SS | route_13, `make checks` |
+| Gray bus skew and delay at SS and FF | at most 150 ps and 500 ps | 18 buses on routed parasitics; at SS worst skew 151.3 ps on lane 5's read pointer (missed; read pointers of lanes 0 to 7 at 116.0 to 151.3 ps; 52.9 ps of it is the launch clock path common to the bits at its two derates, reported and not taken off) and delay 234.0 ps; at FF 84.1 and 117.4 ps; one table per corner, `make checks` (`scripts/gray_buses.tcl`) | route_13, `make checks` |
+| static IR drop | at most 3% per rail | VDD 2.18% (15.2 mV), VSS 2.24% (15.7 mV) with 182.4 mW in all, fed where the chip's grid lands on our M9 straps (doc/specification.rst, Power feed points); macros at their stated power; `route_11`: VSS 3.007% | route_13 sign-off power and ir |
+| line and branch coverage | at least 90% each | passes, 3 of 3 items (98.9% of lines, 98.0% of branches) | route_13 sign-off coverage |
+| mutants caught | 26 of 30 and 14 of 20 | passes, 2 of 2 items | route_13 sign-off mutants |
+| no control output unknown after reset | none | none of 22 control bits unknown over 398 samples on the final netlist (`make reset-x`) | route_13 |
+| scan shift through every chain | every bit as expected | all 32 chains as expected on the final netlist, 27,035 scan flops, 33,445 bits checked (`make scan-shift`) | route_13 |
 
 ## Status
 
-The design is not signed off. The last full `signoff run` is `route_11`'s
-([runs/route_11.rst](runs/route_11.rst)), on the database that `make signoff` builds at 43efd22 from
-`route_9`'s tree database; its verdict is SIGNOFF FAIL: 21 groups pass; ir fails (VSS 3.007% against 3%, a new miss, now on the pending list); routing, drc, lvs, slack, clocks and electrical are open (every miss of theirs on the pending list). The run took 2 h 12 min at `-j 10`, the views and own checks beside it. Every miss is listed in
-[signoff/pending](signoff/pending) with its figure and run. Release 1.0 is not marked: `signoff run
---release` has not run, and with checks failing it could not pass.
+The design is not signed off. The last full `signoff run` is `route_13`'s
+([runs/route_13.rst](runs/route_13.rst)): `make signoff JOBS=10` from an empty build folder at 56db425
+(the flow to the final database 2 h 40 min, the run 2 h 8 min). Its verdict is SIGNOFF FAIL: 21
+groups pass; ir, lvs and slack fail only because three pending rows no longer fail (IR drop, LVS
+shorts, setup at SS: all now met; the rows are removed at the commit after the run); routing, drc,
+clocks and electrical are open. Every miss is in [signoff/pending](signoff/pending) with its figure
+and cause. Release 1.0 is not marked: `make release` (`signoff run --release`) has not run on this
+database, and with checks open it could not pass.
 
 The RTL froze at ce8d130. One change has been made since, for the EDB case, with its test and its row
 (D6) in the review table: the RTL of 7d5bf42. The outline joined the locked limits at the freeze, so
 the floorplan keeps the 301.86 x 150.93 um core as numbers.
 
-Passing on `route_11` in the full run: lock, size, structure, bench (25 items), design, placement, coverage, equiv (on the netlist with the tied constant nets), gatesim (24 of 24), mutants, rtl, crossings, parasitics, corners, grid, power (182.2 mW), exceptions, constrained (19 of 19), sdc, macros (15 of 15) and goals. Also passing: the views and their read-back
-(`make check-views`, each check failing on its bad input), the SLVT share, slice density, the scan
-hold proof, reset-x, scan shift, the bench runs with checkers inside the design and every bad-input
-case of the own checks.
+Passing in `route_13`'s run: lock, size, structure, design, bench (25 items), equiv, coverage,
+gatesim (24 of 24), mutants, placement, rtl, crossings, grid, power (182.4 mW), parasitics, corners,
+macros, constrained, exceptions, sdc and goals; LVS without a short or open; IR drop; setup in both
+modes at every corner. Also passing: the SLVT share, slice density, the scan-hold proof, reset-x, scan
+shift, the bench runs with checkers inside the design, and every bad-input case of the own checks. The
+views were built and read back beside the run, each read-back check failing on its bad input.
 
-Closed or improved since `route_9`:
-- The worst slews (697 ps at SS on 43 pins) were on constant nets: gates in `u_tx_dll` whose inputs
-  all come from a tie cell in `u_rx_link`, which `repair_design` leaves alone. The flow now ties such
-  nets beside their loads (`flow/tie_constants.tcl`); with wider repair margins after the tree, one
-  pin is left at 336 ps at SS (a hold buffer), and TT and FF are met.
-- Repair at global route is on: setup at SS -10.7 ps on 20 endpoints (was -36.1 on 82), and hold at
-  FF -6.2 ps on 16 (was -8.0 on 22).
-- The ECO stage's repair on extracted parasitics reads sign-off's worst slacks to the digit and closes
-  setup and hold there (+4.7 and +5.0 ps) with 62 changed cells; on route_9's database likewise.
-- `constrained` passes (19 of 19): the shift exception of cc5185a keeps the input ports' hold, where the form of 14dd7f3 cut 698 of them.
+Closed or improved since `route_11`:
+- Detailed routing: every pass up to `route_12` stopped after the router's three full rip-up passes,
+  before its first repair iteration. The ECO stage's route now runs ten iterations: 8,317 markers to
+  314 in the first repair iteration and 9 at the end, in 72.7 minutes. LVS is clean (485 shorts on
+  `route_11`); DRC fails only at the router's three places.
+- The ECO stage (repair on extracted parasitics, then the whole design routed from its guides) is the
+  final stage's input: setup met at SS (+5.4 ps), VSS drop 2.24% (3.007%).
 
 Open, in the order that closure takes them:
-- Static IR drop on VSS: 3.007% (21.1 mV) at the trunk buffers `clkbuf_trunk_gate_feed_6` and `clkbuf_trunk_2_6` at (258.5, 78.8) um, a row end beside the replay macros. `route_9` read 2.73% at the same two cells, on the same grid, with the same total logic power and the same power within 10 um of them; the cause of the 2 mV is not found.
-- The ECO stage's incremental detailed route: no violation by 20% of its first iteration, then 2.8
-  million at 30%, on this database as on `route_5`; it is not an input of `make final`. Its report of
-  one iteration repeated the 2,824,245 markers at 30% exactly, ended with 7.2 million, listed 33,006
-  nets over every unit with a pin that no wire reaches, and stopped with signal 11 before writing its
-  report. The stage touches 108 nets, so the fault acts on the whole design; the first suspect, not
-  yet shown, is the stage's new access-point computation moving untouched cells' access points away
-  from their wires (runs/route_11.rst). With it working, the remaining setup, hold, slew
-  and load misses and the Gray leaves would go in one round.
-- Detailed routing: 8,230 violations after three iterations (`route_11`); DRC and LVS fail with them
-  (485 shorts). The markers sit over the framer of `u_rx_link` and over `u_tx_lanes` in every pass
-  since `route_8`; free sites beside those units' cells did not lower them (`route_10`). The router
-  holds 46 to 48 GB at 12 threads, so it does not fit the 48 GB machine without swap. The memory
-  grows with the work units that it visits even when it routes nothing (runs/route_11.rst); its cause
-  inside the router is not found.
-- Setup at SS -10.7 ps, hold at FF -6.2 ps in `func` and -4.2 ps in `shift`, one slew at 336 ps and one
-  load at 23.37 fF. The ECO's repair meets setup and hold in `func` and repairs the slew and load
-  misses that it finds, on its own estimate before routing; it repairs `func` only, so `shift` hold is
-  not repaired there.
-- core_clk insertion 369.4 ps largest at SS (350) and the Gray read pointers of lanes 1 to 6 at 137 to
-  154 ps of skew at SS (150): both follow the core_clk tree's spread and the 5% derates on it.
-- Clock-pin slew at TT: 82.2 ps (at most 60) on 9 of 27,175 clock pins in `route_11`, on a leaf in the framer (`route_9`: 85.1 ps on 6, the tx_clk leaves of the transmit FIFO's output register, one BUFx12 on 30 sinks over 38 x 47 um).
+- Routing and DRC: 9 Rect Only markers on M4 (DRC M4.AUX.3 and M4.W.3) at three joints of clock trunk
+  nets, where a V3 and a V4 stand 3 nm apart and the trunk's rule draws the M4 between them 0.12 um
+  wide. A route patch of the three nets on the routed database was tried and stopped in the router's
+  preparation. Next: the trunk rule with M4 at its default width, weighed against insertion.
+- Electrical: two hold delay cells of the ECO's hold repair on 130 um write-data nets (631 ps, 27.12
+  fF); no slew and load repair follows the hold repair yet.
+- Hold at FF: -5.2 ps in `func` and -2.9 ps in `shift`.
+- core_clk insertion 372.8 ps largest at SS (350) and Gray read-pointer skew 151.3 ps at SS (150).
+- Clock-pin slew at TT: 90.4 ps on 9 pins of the framer's leaf, split by the ECO and still over.
+- Detailed routing holds 46.7 GB at 12 threads: the 48 GB machine needs swap (40 GB was added by hand
+  for `route_13`); the router's memory is not understood.
 - Known weaknesses and what the bench does not test yet are listed in
   [doc/verification.rst](doc/verification.rst).
 
@@ -138,8 +127,10 @@ targets of `make ci`, the flow through global placement in the background beside
 unit benches and model tests. It prints each target's time and ends with the count of targets that
 passed. The last landing's CI took 19.0 minutes (1,139 s); the aim is 20.
 
-Detailed routing holds 46 to 48 GB at 12 threads (`route_9`) and peaks at 46.8 GB at 8 threads
-(`ROUTE_THREADS=8`, `route_10`): on a machine of 48 GB add swap (32 GB served) before `make route`.
+Detailed routing holds 46 to 48 GB at 12 threads (`route_9`, `route_13`) and peaks at 46.8 GB at 8 threads
+(`ROUTE_THREADS=8`, `route_10`): on a machine of 48 GB add swap (32 GB served, 40 GB on `route_13`) before `make route`.
+On `route_13` the flow from an empty build folder to the final database took 2 h 40 min (routing stage
+19.8 min, ECO stage 86.9 min) and the full `signoff run` 2 h 8 min beside the views, 4 h 48 min in all.
 The flow to the routed database took 1 h 50 min on `route_9` (8 threads a stage, 12 for routing),
 synthesis included, and GDS, parasitics and the final stage about 6 minutes more. The full `signoff
 run` on it took 2 h 26 min at `-j 6`, with the views and own checks beside it; on `route_11`, 2 h 12 min
