@@ -131,12 +131,14 @@ module tx_lanes (
   assign block_end = emit && word == 2'd3;
 
   // Source word of a data slot. A data slot that holds a valid word either uses it or emits nothing,
-  // so the word is picked without waiting for the FIFO room.
+  // so the word is picked without waiting for the FIFO room. While ltssm_l0 is low the words that
+  // finish the current block are idle: the words from tx_dll are dropped then, also in cycles without
+  // FIFO room, so they would reach the link with gaps.
   always_comb begin
     data_word = '0;
     if (eds_slot) begin
       data_word[255:224] = 32'h0090_801F;
-    end else if (tl_valid) begin
+    end else if (tl_valid && l0) begin
       data_word = tl_data;
     end
   end
