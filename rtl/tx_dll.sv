@@ -228,6 +228,8 @@ module tx_dll (
 
   logic [6:0]   grant;
   logic [1:0]   slot_valid;
+  logic         dllp_owed;
+  logic         dllp_hold;
   logic [1:0][31:0] slot_payload;
   logic [1:0][63:0] slot_dllp;
 
@@ -278,9 +280,10 @@ module tx_dll (
   // of a TLP started in the last cycle.
   assign commit_last = commit_words != 4'd0;
   assign eds_room = commit_last ? room_after[start_words] : room_now[start_words];
-  // A TLP starts only when all its beats are queued, so its words follow one another without a gap
+  // A TLP starts only when all its beats are queued, so its words follow one another without a gap.
+  // A DLLP that waits in a slot holds back the next TLP start, new or replayed (dllp_hold below).
   assign start_tlp = !frame_active && ti_valid && ti_sop && ti_whole && t_free && buffer_room && eds_room
-                     && !replay_req && !replay_active;
+                     && !replay_req && !replay_active && !dllp_hold;
   assign continue_tlp = frame_active && t_free && (frame_eop || ti_valid);
   assign drop_beat = !frame_active && ti_valid && !ti_sop;
   assign ti_ready = !link_rst_n || start_tlp || (continue_tlp && !frame_eop) || drop_beat;
@@ -541,7 +544,7 @@ module tx_dll (
   assign replay_jump = issue_start && walker_idle_last && purged_ahead_last && !replay_req;
   assign replay_eds_room = replay_room;
   assign issue = replay_active && !retry && !at_end && !replay_restart && !replay_jump
-                 && (!issue_start || replay_eds_room);
+                 && (!issue_start || (replay_eds_room && !dllp_hold));
   assign issue_addr = retry ? read_addr : replay_next[7:0];
 
   assign replay_length = {sram_rdata[14:8], sram_rdata[7:4]};
@@ -680,19 +683,42 @@ module tx_dll (
   logic [1:0]  slot_pop;
   logic [31:0] taken_payload;
 
+  logic slot_empty_next;
+
   assign request = txd_req & ~grant;
   assign slot_push = txd_taken != 7'd0;
   assign slot_room = 2'(slot_valid[0]) + 2'(slot_valid[1]) + 2'(slot_push) <= 2'd1 + slot_pop;
+  // Both slots free after this cycle's moves, counting the DLLP that enters now
+  assign slot_empty_next = 2'(slot_valid[0]) + 2'(slot_valid[1]) + 2'(slot_push) <= slot_pop;
 
+  // Request 0 (Ack or Nak) comes first and may take either slot. An UpdateFC or InitFC is granted only
+  // when both slots will be free, so at most one of them waits and a slot is always left for the Ack.
   always_comb begin
     grant_next = '0;
-    for (int i = 6; i >= 0; i--) begin
-      if (request[i]) begin
+    for (int i = 6; i >= 1; i--) begin
+      if (request[i] && slot_empty_next) begin
         grant_next = 7'd1 << i;
       end
     end
-    if (!slot_room) begin
-      grant_next = '0;
+    if (request[0] && slot_room) begin
+      grant_next = 7'd1;
+    end
+  end
+
+  // A TLP start, new or replayed, owes the DLLPs a turn: while it is owed, a DLLP in a slot holds back
+  // the next TLP start until the slots have emptied, into the last TLP word's free DW pairs or a word of
+  // DLLPs. A DLLP that enters while they empty waits for the turn after the next TLP, so neither side
+  // can hold the other back for longer than one TLP or one word of DLLPs. A due Ack is thus sent behind
+  // the TLP in transmission, ahead of the next.
+  assign dllp_hold = dllp_owed && slot_valid[0];
+
+  always_ff @(posedge clk) begin
+    if (!link_rst_n) begin
+      dllp_owed <= 1'b0;
+    end else if (start_tlp || (issue && issue_start)) begin
+      dllp_owed <= 1'b1;
+    end else if (slot_pop == 2'd2 || (slot_pop == 2'd1 && !slot_valid[1])) begin
+      dllp_owed <= 1'b0;
     end
   end
 
