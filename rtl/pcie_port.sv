@@ -160,6 +160,7 @@ module pcie_port #(
   logic [5:0][11:0]  fc_data_alloc;
   logic [5:0]        fc_freed;
   logic              layout_ready;
+  logic              queues_drained;
   logic              fc_init;
   logic              rx_retrain_req;
   logic [1:0]        bad_tlp;
@@ -201,6 +202,7 @@ module pcie_port #(
     .fc_data_alloc   (fc_data_alloc),
     .fc_freed        (fc_freed),
     .layout_ready    (layout_ready),
+    .queues_drained  (queues_drained),
     .fc_init         (fc_init),
     .bad_tlp         (bad_tlp),
     .bad_dllp        (bad_dllp),
@@ -247,6 +249,7 @@ module pcie_port #(
     .cfg_tcvc_map   (cfg_tcvc_map),
     .fc_init        (fc_init),
     .layout_ready   (layout_ready),
+    .queues_drained (queues_drained),
     .fc_hdr_alloc   (fc_hdr_alloc),
     .fc_data_alloc  (fc_data_alloc),
     .fc_freed       (fc_freed),

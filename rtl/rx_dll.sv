@@ -46,6 +46,7 @@ module rx_dll (
   input  logic [5:0][11:0]  fc_data_alloc,
   input  logic [5:0]        fc_freed,
   input  logic              layout_ready,
+  input  logic              queues_drained,
   output logic              fc_init,
   output logic [1:0]        bad_tlp,
   output logic [2:0]        bad_dllp,
@@ -67,16 +68,22 @@ module rx_dll (
   assign link_rise = ltssm_link_up & ~link_up_d;
   assign link_fall = ~ltssm_link_up & link_up_d;
 
-  // link_up_d resets high, so a link that is up at reset must first be seen low
+  // link_up_d resets high, so a link that is up at reset must first be seen low.
+  // ltssm_link_down asks the controller to hold the link in Detect: after a core reset until
+  // ltssm_link_up has been seen low, and after a link fall until the TLPs committed before it have all
+  // left the receive queues, so that DL_Init1 starts with the queues empty and sends InitFC1 at once.
+  logic reset_hold;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       link_up_d <= 1'b1;
+      reset_hold <= 1'b1;
       ltssm_link_down <= 1'b1;
     end else begin
       link_up_d <= ltssm_link_up;
-      if (!ltssm_link_up) begin
-        ltssm_link_down <= 1'b0;
-      end
+      reset_hold <= reset_hold & ltssm_link_up;
+      ltssm_link_down <= (reset_hold & ltssm_link_up)
+                         | ((~ltssm_link_up | ltssm_link_down) & ~queues_drained);
     end
   end
 

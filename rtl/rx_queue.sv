@@ -25,6 +25,7 @@ module rx_queue (
   input  logic [7:0]        cfg_tcvc_map,
   input  logic              fc_init,
   output logic              layout_ready,
+  output logic              queues_drained,
   output logic [5:0][7:0]   fc_hdr_alloc,
   output logic [5:0][11:0]  fc_data_alloc,
   output logic [5:0]        fc_freed,
@@ -1267,6 +1268,8 @@ module rx_queue (
   // The DL sends no InitFC1 until this rises, so every credit that it advertises has its space free
   // in the new regions
   assign layout_ready = !layout_pending;
+  // Nothing stored or in flight: rx_dll holds the link down after a link fall until this rises
+  assign queues_drained = queues_empty;
 
   // Geometry, last row and last entry of each region. It needs no reset,
   // because a region holds no space until the layout has written it.

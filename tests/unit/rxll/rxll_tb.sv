@@ -42,6 +42,7 @@ module rxll_tb;
   logic [5:0]        fc_freed;
   logic              fc_init;
   logic              layout_ready = 1'b1;
+  logic              queues_drained = 1'b1;
   logic [1:0]        bad_tlp;
   logic [2:0]        bad_dllp;
   logic              framing_error;
