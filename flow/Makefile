@@ -64,7 +64,7 @@ $(RESULTS)/1_2_yosys.v: $(STAMPS)/1_synth.sum
 # extra environment, such as the corners that the stage loads.
 # A stage's settings are the variables that its scripts read from the environment, so a change to
 # config.mk reruns only the stages that read what changed.
-COMMON = flow/load.tcl $(SDC_FILE)
+COMMON = flow/load.tcl $(SDC_FILE) flow/gray_bound.sdc
 PATH_SETTINGS = REPO_DIR INPUT OUTPUT RESULTS_DIR REPORTS_DIR LOG_DIR FLOW_HOME CORNERS
 settings = $(foreach v,$(filter-out $(PATH_SETTINGS),$(sort $(shell cd $(REPO_DIR)/flow && \
              grep -ho 'env([A-Z_]*)' $(1) load.tcl | tr -d '()' | sed 's/^env//'))),'$(v)=$($(v))')

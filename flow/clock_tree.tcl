@@ -205,6 +205,7 @@ global_connect
 # Arrivals on the built tree, before timing repair
 set ::clock_tree_built 1
 read_sdc $::env(REPO_DIR)/constraints/func.sdc
+read_sdc $::env(REPO_DIR)/flow/gray_bound.sdc
 estimate_parasitics -placement
 
 set summary [open $::env(REPORTS_DIR)/4_2_cts.txt w]

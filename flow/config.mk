@@ -150,8 +150,10 @@ export DETAIL_ROUTE_ITERATIONS = 1
 # own note; route_11's repair at margins 0 and 5 ps ended at +4.7 ps setup and +5.0 ps hold before the
 # new wires, so both margins are 10 ps. Sign-off's shift-mode hold misses (route_11: -4.2 ps at FF) are
 # the same paths as func's (the same -4.18 ps at u_rx_queue's SRAM write data), so func's repair covers them.
+# Hold: route_14's repair ended at +10.0 ps at FF before the new wires and sign-off read -6.3 ps on the
+# routed result, 16.3 ps less, so the hold margin is 25 ps.
 export ECO_SETUP_MARGIN_PS = 10
-export ECO_HOLD_MARGIN_PS = 10
+export ECO_HOLD_MARGIN_PS = 25
 # Slew and load margins of the ECO's repair on extracted parasitics, in percent, against sign-off's own
 # extraction of the same wires
 export ECO_SLEW_MARGIN = 5

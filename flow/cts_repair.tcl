@@ -11,6 +11,7 @@ set_wire_rc -clock -layer M5
 # Port budgets now count from the mean arrival on the tree, so the constraints are read again
 set ::clock_tree_built 1
 read_sdc $::env(REPO_DIR)/constraints/func.sdc
+read_sdc $::env(REPO_DIR)/flow/gray_bound.sdc
 estimate_parasitics -placement
 
 # Early leaves are delayed towards the latest sink before hold repair, which would otherwise pad every
@@ -24,6 +25,7 @@ estimate_parasitics -placement
 # Constant nets first: repair_design does not touch them (flow/tie_constants.tcl)
 tie_constant_nets $::env(TIE_SPAN_UM)
 read_sdc $::env(REPO_DIR)/constraints/func.sdc
+read_sdc $::env(REPO_DIR)/flow/gray_bound.sdc
 estimate_parasitics -placement
 set start [clock seconds]
 repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)

@@ -23,6 +23,7 @@ source $::env(REPO_DIR)/flow/rail_stubs.tcl
 
 set ::clock_tree_built 1
 read_sdc $::env(REPO_DIR)/constraints/func.sdc
+read_sdc $::env(REPO_DIR)/flow/gray_bound.sdc
 set_routing_layers -signal M2-M7 -clock M4-M7
 foreach {layer adjustment} $::env(ROUTING_LAYER_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
@@ -56,6 +57,7 @@ set gray_clock_nets [join_gray_launch_leaves $block]
 # route_9's 697 ps of slew at SS were on such nets in u_tx_dll, which repair_design does not touch
 tie_constant_nets $::env(TIE_SPAN_UM)
 read_sdc $::env(REPO_DIR)/constraints/func.sdc
+read_sdc $::env(REPO_DIR)/flow/gray_bound.sdc
 # Clock leaves whose sinks see more than ECO_CLOCK_SLEW_PS at the slow corner get a sibling buffer
 # (flow/clock_leaves.tcl); sign-off's limit is 60 ps at TT, missed on two leaves in route_11
 set split_clock_nets [split_slow_clock_leaves $block $::env(ECO_CLOCK_SLEW_PS)]
@@ -67,9 +69,12 @@ unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS)
 set_dont_use $delay_cells
 # Slew and load once more, because a hold delay cell can land halfway along a long net: in route_13 two
-# on 130 um SRAM write-data nets drove 27 fF at 631 ps of slew at SS
+# on 130 um SRAM write-data nets drove 27 fF at 631 ps of slew at SS, and route_14's two at 613 ps.
+# The nets that the hold repair made have no extracted parasitics, and without any this repair saw
+# nothing (route_14: EST-0027), so every net is estimated from the placement here first.
+estimate_parasitics -placement
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
-puts $summary "\nSlack after the repair, before the new wires: routed parasitics on untouched nets, estimates on the rest"
+puts $summary "\nSlack after the repair, before the new wires: placement estimates on every net"
 report_clock_checks $summary
 
 # Cells that were there before keep their place; the new and resized ones are legalized around them

@@ -5,6 +5,7 @@ source $::env(REPO_DIR)/flow/lane_slices.tcl
 
 set ::clock_tree_built 1
 read_sdc $::env(REPO_DIR)/constraints/func.sdc
+read_sdc $::env(REPO_DIR)/flow/gray_bound.sdc
 
 # M8 and M9 carry only the power mesh. Clock nets keep off M2 and M3, where the cells' own pins crowd.
 set_routing_layers -signal M2-M7 -clock M4-M7

@@ -39,6 +39,7 @@ if {[file extension $::env(INPUT)] eq ".v"} {
 }
 
 read_sdc $::env(REPO_DIR)/constraints/func.sdc
+read_sdc $::env(REPO_DIR)/flow/gray_bound.sdc
 source $platform_dir/setRC.tcl
 set_dont_use $::env(DONT_USE)
 set block [ord::get_db_block]
