@@ -132,7 +132,11 @@ bring-up is:
 
 On an ``ltssm_retrain`` pulse the controller takes the link through Recovery, holding ``ltssm_l0``
 low and ``ltssm_link_up`` high. The DL keeps its state and resumes when ``ltssm_l0`` rises. A
-falling ``ltssm_link_up`` resets the DL. A lane regains block lock only on an EIEOS, so the training
+falling ``ltssm_link_up`` resets the DL. TLPs that the port has acknowledged still leave through
+``fab_rx`` after that, and ``ltssm_link_down`` stays high until they have. The controller must hold
+Detect while ``ltssm_link_down`` is high, so that the DL starts its flow-control initialization with
+empty queues and sends InitFC1 within the Base Specification's interval. A fabric that holds
+``fab_rx_ready`` low keeps the link down for that time. A lane regains block lock only on an EIEOS, so the training
 sequence must include EIEOS on every lane.
 
 Fabric
@@ -415,16 +419,6 @@ the bench's own.
   values, since they have no reset of their own. Gate-level runs from random starts showed a
   ``fab_rx`` beat and one or two ``ltssm_retrain`` pulses in the first two core_clk edges. The
   fabric and the LTSSM controller must ignore the port's outputs until that first release.
-* DLLPs can wait behind back-to-back transmitted TLPs. A DLLP goes into a free DW pair of a TLP's
-  last word or into a word of its own between TLPs, and a TLP start does not yield to a waiting
-  DLLP. When every TLP ends with 7 or 8 DWs in its last word, Acks and UpdateFCs wait for the gap
-  before the next EDS, up to one SKP interval. In a testbench probe with the partner's credits
-  infinite and the fabric sending 15-DW TLPs back to back (CTRL[0] = 1), an Ack reached the pins
-  153 core cycles after its TLP, against 37 with mixed sizes. With CTRL[0] = 0 the wait can reach
-  about 1,480 cycles, which is longer than a partner's Ack latency limit and can make it replay.
-* After a link down, the DL stays in DL_Init1 without sending InitFC1 until the TLPs committed
-  before it have left through ``fab_rx``. A fabric that holds ``fab_rx_ready`` low for long keeps
-  the link from initializing for that time.
 * Our DL can reach DL_Active on the partner's InitFC2 before it has sent an InitFC2 of its own. A
   partner that waits for one then moves on only at our first UpdateFC (after a credit return, or
   the 2,048-cycle refresh).

@@ -223,7 +223,8 @@ Link control
      - out
      - core_clk
      - 1
-     - high after a core reset until ``ltssm_link_up`` has been sampled low
+     - high after a core reset until ``ltssm_link_up`` has been sampled low, and after a link fall
+       while committed TLPs wait in the receive queues; the controller holds Detect while it is high
    * - ``ltssm_lane_locked``
      - out
      - core_clk
@@ -392,12 +393,14 @@ Link control
 All ``ltssm_*`` ports are synchronous to core_clk, so the controller drives them from core_clk
 flops.
 
-* After a core reset ``ltssm_link_down`` is high. It falls at the first core_clk edge where
-  ``ltssm_link_up`` is sampled low, and stays low until the next core reset.
+* After a core reset ``ltssm_link_down`` is high. It falls once ``ltssm_link_up`` has been sampled
+  low and the receive queues are empty, which they are one cycle after the reset.
 * A rising ``ltssm_link_up`` takes the DL from DL_Inactive to DL_Init1. A falling one returns it to
   DL_Inactive from any state and resets sequence numbers, the replay buffer and uncommitted
-  receive data. Committed TLPs still drain through ``fab_rx``, and after the next rise the DL waits
-  in DL_Init1 and sends no InitFC1 until they have all left.
+  receive data. Committed TLPs still drain through ``fab_rx``. From the cycle after the fall until
+  they have all left, ``ltssm_link_down`` is high, and the controller must hold Detect while it is
+  high. If the link trains anyway, the DL waits in DL_Init1 and sends no InitFC1 until they have
+  left.
 * While ``ltssm_l0`` is low no TLP or DLLP starts on transmit (only EIEOS and idle ordered sets are
   sent) and every ``fab_tx_ready`` bit is low, received words are ignored, the replay timer stops and
   the DL state is kept. A TLP cut off by the fall stays in the replay buffer and is replayed from the
@@ -456,9 +459,8 @@ Addresses are byte addresses on ``apb_paddr``. Reserved bits read 0 and ignore w
      - ACK_TIMER
      - RW
      - 0x0000_0020
-     - [7:0] minimum core cycles between the Acks that the transmitter takes; an Ack then waits
-       for a free DW pair, so on the link two Acks can be up to one SKP interval closer (about 150
-       core cycles with CTRL[0] at 1, 1,480 at 0)
+     - [7:0] minimum core cycles between the Acks that the transmitter takes; a taken Ack goes
+       out behind the TLP in transmission, ahead of the next TLP
    * - 0x020
      - CREDIT_VC0P
      - RW

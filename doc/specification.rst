@@ -298,10 +298,15 @@ Ack, Nak and DLLP decode
 
 Every decision that advances NEXT_RCV_SEQ requests an Ack at once if none is pending, and otherwise
 updates the pending Ack's number. A Nak replaces a pending Ack. ACK_TIMER sets the minimum spacing
-of the Acks that ``tx_dll`` takes into a DLLP slot. An Ack then waits for a free DW pair, about 10
-cycles behind an EDS and SKP set with the transmitter otherwise idle. Back-to-back TLPs whose last
-words have no free DW pair (7 or 8 DWs in the last word) hold it until the gap before the next EDS,
-so the wait can reach one SKP interval. A DLLP that fails its CRC-16 is counted and dropped. Ack and
+of the Acks that ``tx_dll`` takes into a DLLP slot. A DLLP in a slot goes out in a free DW pair of
+the last word of the TLP in transmission, or in a word of its own ahead of the next TLP. Each TLP
+start, new or replayed, gives the DLLPs a turn, and while that turn is owed a waiting DLLP holds
+back the next TLP start until the slots are empty. An Ack therefore goes out behind the TLP in
+transmission, and reaches ``pipe_tx_data`` within the 40 core cycles of the idle path (see below)
+plus the words of that TLP, as the PCI Express Base Specification allows for (Data Link Layer,
+section on Ack/Nak latency), unless ACK_TIMER holds it. UpdateFC and InitFC take a slot only when
+both are free, so one slot is always left for the Ack. An UpdateFC that waits behind another DLLP
+can miss a turn and wait for one more TLP. A DLLP that fails its CRC-16 is counted and dropped. Ack and
 Nak are taken only in DL_Active and go to ``tx_dll``. Flow-control DLLPs go to the credit gate as
 the latest limit per (VC, type): InitFC1 and InitFC2 in DL_Init1, UpdateFC in DL_Init2 and
 DL_Active. An InitFC that arrives after DL_Init1 is stale and is ignored. When one word carries two
@@ -538,6 +543,8 @@ last word before it. ``tx_dll`` knows how many words remain before the EDS and s
 would cross it. SKP sets alternate Standard (12 AAh, E1h, 3 LFSR symbols) and Control (12 AAh, 78h,
 3 parity symbols). Each lane is scrambled with its own seed and geared to 32 raw bits per word. After
 ``ltssm_l0`` rises, the first data block follows one EIEOS (which resets the scramblers) and one SDS.
+When it falls, the data block in progress is completed with IDL words, and the words that ``tx_dll``
+still offers are dropped.
 While ``ltssm_l0`` is low only EIEOS blocks are sent.
 
 When ``ltssm_l0`` falls, the data block in progress is completed and EIEOS blocks follow. From the fall on, ``tx_lanes`` takes every word that ``tx_dll`` offers, one per cycle, whether
@@ -603,14 +610,18 @@ then still goes to DL_Active on the partner's first UpdateFC or good TLP. Enteri
 ``fc_init``, and the queues take their limits from the registers. While ``ltssm_link_up`` is low the
 DL is held in DL_Inactive with NEXT_RCV_SEQ and NEXT_TRANSMIT_SEQ at 0, the replay buffer and the
 transmit FIFO of ``tx_ingress`` empty, and uncommitted data dropped. Committed TLPs still drain to the
-fabric, and after the next rise the DL waits in DL_Init1 without InitFC1 until they have all left
-through ``fab_rx``. A fabric that holds ``fab_rx_ready`` low therefore holds the link in DL_Init1,
-also beyond the repeat interval that the PCI Express Base Specification sets for InitFC1 (Data Link
-Layer, section on flow control initialization). ``fab_tx_ready`` is high only in DL_Active.
+fabric. While they do, ``ltssm_link_down`` is high, so a controller that holds Detect while it is
+high trains the link only once they have all left through ``fab_rx``. DL_Init1 then starts with the
+queues empty, the layout takes a few cycles, and InitFC1 goes out every 64 cycles as usual, however
+long the fabric held ``fab_rx_ready`` low before. The PCI Express Base Specification's repeat
+interval for InitFC1 (Data Link Layer, section on flow control initialization) is thus met. A
+controller that trains while ``ltssm_link_down`` is high finds the DL waiting in DL_Init1 without
+InitFC1 until the queues are empty, so that every credit advertised at ``fc_init`` has its space.
+``fab_tx_ready`` is high only in DL_Active.
 
-After a core reset ``ltssm_link_down`` is high. It falls once ``ltssm_link_up`` has been sampled low,
-so a level-sensitive controller that holds Detect while it is high is released, and the DL then waits
-for the rise of ``ltssm_link_up``. A core reset alone leaves the partner's DL active, and taking the link
+After a core reset ``ltssm_link_down`` is high. It falls once ``ltssm_link_up`` has been sampled low
+and the receive queues are empty (one cycle after the reset), so a level-sensitive controller that
+holds Detect while it is high is released, and the DL then waits for the rise of ``ltssm_link_up``. A core reset alone leaves the partner's DL active, and taking the link
 through Detect resets the partner's DL too, so both ends restart at sequence 0.
 
 ``ltssm_l0`` is high only in L0 with the data stream running. The DL cannot tell Recovery from link
