@@ -684,12 +684,16 @@ module tx_dll (
   logic [31:0] taken_payload;
 
   logic slot_empty_next;
+  logic granted;
 
+  // Room counts a grant as a push even if its request has gone, so the requests' own logic in rx_dll
+  // (the ACK_TIMER compare) does not reach the grant through the take
   assign request = txd_req & ~grant;
   assign slot_push = txd_taken != 7'd0;
-  assign slot_room = 2'(slot_valid[0]) + 2'(slot_valid[1]) + 2'(slot_push) <= 2'd1 + slot_pop;
+  assign granted = grant != 7'd0;
+  assign slot_room = 2'(slot_valid[0]) + 2'(slot_valid[1]) + 2'(granted) <= 2'd1 + slot_pop;
   // Both slots free after this cycle's moves, counting the DLLP that enters now
-  assign slot_empty_next = 2'(slot_valid[0]) + 2'(slot_valid[1]) + 2'(slot_push) <= slot_pop;
+  assign slot_empty_next = 2'(slot_valid[0]) + 2'(slot_valid[1]) + 2'(granted) <= slot_pop;
 
   // Request 0 (Ack or Nak) comes first and may take either slot. An UpdateFC or InitFC is granted only
   // when both slots will be free, so at most one of them waits and a slot is always left for the Ack.
