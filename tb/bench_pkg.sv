@@ -70,6 +70,7 @@ package bench_pkg;
   int lane_delay_bits [8];
   bit skp_random = 0;
   bit sris = 1;
+  int skp_old_intervals = 0;
   bit finished = 0;
 
   // partner to lanes and lanes to partner
@@ -177,6 +178,11 @@ package bench_pkg;
   int ack_latency_count = 0;
   int ack_latency_over = 0;
   real ack_latency_limit = 40.0;
+  bit measure_fc = 0;
+  real fc_latency_peak = 0.0;
+  int fc_latency_count = 0;
+  real fc_latency_limit = 62.0;
+  int skp_intervals = 0;
   int dut_sent_tlps = 0;
   int partner_tlps_sent = 0;
   int partner_copies_sent = 0;

@@ -19,6 +19,14 @@ module partner_link (
     int data;
   } held_t;
 
+  // a TLP whose header credit an UpdateFC must return, with its arrival at the pins
+  typedef struct {
+    int id;
+    int index;
+    int count;
+    real pins;
+  } fc_watch_t;
+
   // the LCRC DW of one TLP copy, counted from the start of its packet
   typedef struct {
     int position;
@@ -60,6 +68,7 @@ module partner_link (
   int data_received [6];
   bit fc_update_pending [6];
   held_t held [$];
+  fc_watch_t fc_watch [$];
 
   // composer state
   logic [31:0] packet [$];
@@ -402,6 +411,14 @@ module partner_link (
       if (has_credit(t)) begin
         hdr_consumed[t.vc * 3 + t.cls] += 1;
         data_consumed[t.vc * 3 + t.cls] += data_credits(t);
+        if (measure_fc) begin
+          fc_watch_t watch;
+          watch.id = t.id;
+          watch.index = t.vc * 3 + t.cls;
+          watch.count = hdr_consumed[watch.index];
+          watch.pins = -1.0;
+          fc_watch.push_back(watch);
+        end
         if (!has_data(t.hdr[7:0])
             || (header_length(t.hdr) <= 64 && t.ndw == header_length(t.hdr) + int'(t.hdr[23])))
           expect_rx.push_back(forwarded(t));
@@ -539,6 +556,9 @@ module partner_link (
                             replay_buffer[0].seq, ack_latency_limit));
           end
         end
+        foreach (fc_watch[i])
+          if (fc_watch[i].id == id)
+            fc_watch[i].pins = marker_time[id];
         marker_time.delete(id);
       end
       void'(replay_buffer.pop_front());
@@ -564,6 +584,33 @@ module partner_link (
         replays_sent++;
         replay_timer_start = $realtime;
       end
+    end
+  endfunction
+
+  // UpdateFC latency, from the pins of each watched TLP whose header credit the new limit returns
+  function automatic void fc_returned(int index, int hdr, real symbol_time);
+    for (int i = 0; i < fc_watch.size(); i++) begin
+      real pins;
+      real latency;
+      if (fc_watch[i].index != index || ((hdr - dut_initfc_hdr[index] - fc_watch[i].count) & 8'hFF) >= 128)
+        continue;
+      pins = fc_watch[i].pins;
+      if (pins < 0.0 && marker_time.exists(fc_watch[i].id))
+        pins = marker_time[fc_watch[i].id];
+      if (pins < 0.0) begin
+        error($sformatf("partner: UpdateFC returns the credit of TLP id %0h, which never reached the pins",
+                        fc_watch[i].id));
+      end else begin
+        latency = (symbol_time - pins) / core_period;
+        fc_latency_count++;
+        if (latency > fc_latency_peak)
+          fc_latency_peak = latency;
+        if (latency > fc_latency_limit)
+          error($sformatf("UpdateFC latency %.1f core cycles for TLP id %0h over %.0f", latency, fc_watch[i].id,
+                          fc_latency_limit));
+      end
+      fc_watch.delete(i);
+      i--;
     end
   endfunction
 
@@ -644,6 +691,7 @@ module partner_link (
           dut_hdr_limit[index] = hdr;
         if (!dut_data_infinite[index])
           dut_data_limit[index] = data;
+        fc_returned(index, hdr, symbol_time);
       end
       return;
     end
@@ -802,9 +850,17 @@ module partner_link (
             error("partner: SKP ordered set without EDS");
           if (rx_left > 0)
             error("partner: packet crosses a SKP ordered set");
-          if (rx_data_blocks != (sris ? 37 : 370))
+          // CTRL[0] takes effect at the DUT's next SKP set once the write has reached core_clk. Two
+          // intervals can still end with the old count: one during the APB access and the one in progress.
+          if (skp_old_intervals > 0 && rx_data_blocks == (sris ? 370 : 37)) begin
+            skp_old_intervals--;
+          end else if (rx_data_blocks != (sris ? 37 : 370)) begin
             error($sformatf("partner: %0d data blocks before a SKP ordered set, expected %0d", rx_data_blocks,
                             sris ? 37 : 370));
+          end else begin
+            skp_old_intervals = 0;
+            skp_intervals++;
+          end
           if (rx_skp_sets > 0 && block.kind == rx_last_skp)
             error("partner: two SKP ordered sets of one kind in a row (Standard and Control must alternate)");
           rx_skp_sets++;
