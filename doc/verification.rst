@@ -146,12 +146,21 @@ Bench runs
        such an InitFC1 of VC1 Cpl ending in one word, with twelve one-DW VC1 completions against 8
        withheld header credits; then 200 TLPs each way; then a link down and up to a partner with a
        128-byte Max_Payload_Size (4 headers and 8 data credits for P and Cpl on both VCs) and 40
-       memory writes and completions of 1 to 32 DWs
+       memory writes and completions of 1 to 32 DWs. Last, a link down and up to a partner with
+       infinite credits, and posted writes from the fabric back to back, each 15 or 16 DWs on the
+       link (3DW header and 10 or 11 payload DWs), so no last word has a free DW pair. Meanwhile the
+       partner sends a one-DW write every 150 core cycles, six with CTRL[0] at 1, then with CTRL[0]
+       written to 0 until a whole interval of 370 blocks has passed under the stream
      - after 2 us only two reads wait at ``fab_tx`` and nothing else waits anywhere;
        ``fab_tx_ready`` for VC0 NP and later VC1 Cpl low without credit; at least one completion
        waits, so the stale InitFC did not raise the limit; exactly 4 of the twelve completions wait
        and none passes the partner's credit; credits returned; the 40 TLPs at the partner within
-       3 us and every ``fab_tx_ready`` bit high again once their credits are back
+       3 us and every ``fab_tx_ready`` bit high again once their credits are back. In the last
+       phase the Ack for each partner write reaches ``pipe_tx_data`` within 42 core cycles of the
+       pins (the 40 of the idle path and the two words of a fabric TLP), and the UpdateFC that
+       returns its credit within 62 (our share of the credit loop), with every write timed; after
+       the CTRL write the partner expects 370 data blocks between SKP sets, after at most two
+       intervals that still have 37
    * - ``test=link``
      - Recovery in mid-traffic; link down and up; six bad sync headers on lane 3; then a Recovery
        held with training blocks and no EIEOS, in which every lane gets five bad sync headers about

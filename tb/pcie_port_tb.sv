@@ -1315,6 +1315,85 @@ module pcie_port_tb;
     counter_expect(REG_CNT_MALFORMED, 112, 112, "CNT_MALFORMED after 112 malformed TLPs");
   endtask
 
+  // Posted writes from the fabric with no gap, 15 or 16 DWs on the link (3DW header, 10 or 11 payload
+  // DWs), so that no TLP's last word has a free DW pair
+  bit full_word_stream = 0;
+
+  task automatic feed_full_word_stream();
+    while (full_word_stream) begin
+      while (fabric_tlps.size() < 4) begin
+        fabric_tlps.push_back(make_tlp(next_fabric_id, CL_P, 0, rand_range(10, 11), 0, 0));
+        next_fabric_id++;
+      end
+      @(posedge core_clk);
+    end
+  endtask
+
+  // The partner sends a one-DW write every 150 core cycles while that stream runs, at least the given
+  // number and until the stream has covered a whole SKP interval. Each Ack must follow the TLP in
+  // transmission, so it gets the idle path's 40 core cycles plus the two words of a 16-DW TLP. Each
+  // UpdateFC gets our 62-cycle share of the credit loop from the pins, which already allows for a
+  // 256-byte TLP's drain and a 9-word TLP ahead of the DLLP.
+  task automatic acks_behind_stream(input bit short_skp, input int writes);
+    real start;
+    real link_share;
+    int delivered_before;
+    int intervals;
+    int sent;
+    string interval;
+    interval = short_skp ? "SKP every 37 blocks" : "SKP every 370 blocks";
+    full_word_stream = 1;
+    fork
+      feed_full_word_stream();
+    join_none
+    #100;
+
+    // The stream covers a whole SKP interval once the partner has counted two from now, or one after a
+    // change of CTRL[0], because the old count is not counted and the write comes after the stream starts
+    intervals = skp_intervals + 2;
+    if (sris != short_skp) begin
+      intervals = skp_intervals + 1;
+      sris = short_skp;
+      skp_old_intervals = 2;
+      apb_write(REG_CTRL, {31'h0, short_skp});
+    end
+
+    ack_latency_limit = 40.0 + 2.0;
+    ack_latency_count = 0;
+    ack_latency_peak = 0.0;
+    fc_latency_count = 0;
+    fc_latency_peak = 0.0;
+    measure_ack = 1;
+    measure_fc = 1;
+    sent = 0;
+    start = $realtime;
+    delivered_before = delivered_tx;
+    while (sent < writes || skp_intervals < intervals) begin
+      partner_tlps.push_back(make_tlp(next_partner_id, CL_P, 0, 1, 0, 0));
+      next_partner_id++;
+      sent++;
+      repeat (150) @(posedge core_clk);
+    end
+    link_share = 2.0 * real'(delivered_tx - delivered_before) * tx_period / ($realtime - start);
+
+    start = $realtime;
+    while ((partner_acked_seq != ((partner_next_tx_seq - 1) & 12'hFFF) || link.fc_watch.size() > 0)
+           && !overdue(start, 2000.0, "Acks and UpdateFCs for the partner writes"))
+      #10;
+    measure_ack = 0;
+    measure_fc = 0;
+    full_word_stream = 0;
+    $display("%0.3f ns %s, fabric TLPs in %.1f%% of the link words, %0d Acks at most %.1f core cycles after the pins (limit %.0f), %0d UpdateFCs at most %.1f (limit %.0f)",
+             $realtime, interval, 100.0 * link_share, ack_latency_count, ack_latency_peak, ack_latency_limit,
+             fc_latency_count, fc_latency_peak, fc_latency_limit);
+    if (ack_latency_count != sent || fc_latency_count != sent)
+      error($sformatf("%s: %0d Acks and %0d UpdateFCs timed for %0d partner writes", interval, ack_latency_count,
+                      fc_latency_count, sent));
+    link.fc_watch.delete();
+    ack_latency_limit = 40.0;
+    drain(4000.0);
+  endtask
+
   task automatic run_credit();
     int small_start;
     partner_hdr_credit[1] = 2;
@@ -1511,6 +1590,17 @@ module pcie_port_tb;
       if (ready_seen != 6'h3F)
         error("fab_tx_ready not high for every (VC, type) with the partner's credits back");
     end
+
+    // Acks behind back-to-back fabric TLPs with full last words, to a partner with infinite credits
+    partner_hdr_credit = '{0, 0, 0, 0, 0, 0};
+    partner_data_credit = '{0, 0, 0, 0, 0, 0};
+    test_link_down = 1;
+    #300;
+    test_link_down = 0;
+    wait_active(6000.0);
+    acks_behind_stream(1, 6);
+    acks_behind_stream(0, 8);
+    check_credit_returned();
   endtask
 
   // One link down and up while acknowledged TLPs wait at fab_rx with fab_rx_ready low. The DL must stay
