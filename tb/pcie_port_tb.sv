@@ -266,6 +266,16 @@ module pcie_port_tb;
       error("fab_rx_valid while the core is in reset");
   end
 
+  // While committed TLPs wait at fab_rx after a link down, ltssm_link_down holds the link in Detect
+  bit hold_expected = 0;
+
+  always @(negedge core_clk)
+    if (hold_expected && (!ltssm_link_down || link_phase == PH_L0)) begin
+      error($sformatf("ltssm_link_down %0d and link phase %0d while committed TLPs wait at fab_rx",
+                      ltssm_link_down, link_phase));
+      hold_expected = 0;
+    end
+
   // apb_pready stays low from the third apb_clk edge of an APB reset, as the ports above
   int apb_edges_in_reset = 0;
 
@@ -1513,11 +1523,27 @@ module pcie_port_tb;
     end
   endtask
 
-  // One link down and up while acknowledged TLPs wait at fab_rx with fab_rx_ready low. The DL must stay
-  // in DL_Init1 until they have left, then every TLP is delivered and every credit comes back.
-  task automatic relink_stalled(input tlp_t stored [$], input tlp_t later [$]);
+  function automatic int stored_waiting(tlp_t stored [$]);
+    int count;
+    count = 0;
+    foreach (stored[i])
+      if (waiting_at_fabric(stored[i].id))
+        count++;
+    return count;
+  endfunction
+
+  // One link down while acknowledged TLPs wait at fab_rx, with fab_rx_ready low for stall ns from the
+  // link fall. ltssm_link_down holds the link in Detect, and so the DL in DL_Inactive, until they have
+  // left. Then the link trains, every TLP is delivered once and every credit comes back.
+  task automatic relink_stalled(input tlp_t stored [$], input tlp_t later [$], input real stall);
     logic [31:0] status;
     real start;
+    real fall;
+    real released;
+    real free;
+    real pause;
+    int waiting;
+    bit status_wrong;
     rx_ready_mode = 2;
     foreach (stored[i])
       partner_tlps.push_back(stored[i]);
@@ -1526,31 +1552,56 @@ module pcie_port_tb;
            && !overdue(start, 3000.0, "TLPs before the link down not all acknowledged"))
       #20;
     #100;
+    if (!fab_rx_valid)
+      error("no stored TLP offered at fab_rx before the link down");
     $display("%0.3f ns %0d TLPs acknowledged and waiting at fab_rx, link down", $realtime, stored.size());
 
     // every one of them was acknowledged, so none may be lost
     test_link_down = 1;
+    wait (!ltssm_link_up);
+    fall = $realtime;
     #20;
     test_link_down = 0;
     foreach (expect_rx[i])
       expect_rx[i].optional = 0;
-    start = $realtime;
-    while (link_phase != PH_L0 && !overdue(start, 3000.0, "link not back in L0"))
-      #10;
     foreach (later[i])
       partner_tlps.push_back(later[i]);
 
-    // the port may take the later TLPs only once the stored ones have left
-    start = $realtime;
-    while ((partner_tlps.size() > 0 || partner_acked_seq != ((partner_next_tx_seq - 1) & 12'hFFF))
-           && $realtime - start < 2500.0)
-      #20;
-    apb_read(REG_STATUS, status);
-    $display("%0.3f ns fab_rx still stalled: DL state %0d, partner DL %0d", $realtime, status[1:0],
-             partner_dl_state);
-    if (status[1:0] != 2'd1)
-      error($sformatf("DL state %0d while committed TLPs wait at fab_rx, expected DL_Init1", status[1:0]));
+    // held in Detect for the whole stall
+    hold_expected = 1;
+    status_wrong = 0;
+    while ($realtime - fall < stall) begin
+      apb_read(REG_STATUS, status);
+      if (status[1:0] != 2'd0 && !status_wrong) begin
+        error($sformatf("DL state %0d while committed TLPs wait at fab_rx, expected DL_Inactive", status[1:0]));
+        status_wrong = 1;
+      end
+      pause = stall - ($realtime - fall);
+      if (pause > 2000.0)
+        pause = 2000.0;
+      if (pause > 0.0)
+        #(pause);
+    end
+    hold_expected = 0;
+    $display("%0.3f ns fab_rx stalled %.1f us after the link fall: ltssm_link_down %0d, phase %0d, DL state %0d, partner DL %0d",
+             $realtime, ($realtime - fall) / 1000.0, ltssm_link_down, link_phase, status[1:0], partner_dl_state);
+
+    // ltssm_link_down falls once the stored TLPs have left, and only then does the link train
     rx_ready_mode = 1;
+    released = $realtime;
+    do begin
+      @(posedge core_clk);
+      #0.1;
+    end while (ltssm_link_down && !overdue(released, 6000.0, "ltssm_link_down still high after fab_rx_ready returned"));
+    free = $realtime - 0.1;
+    $display("%0.3f ns ltssm_link_down low %.1f ns after the link fall and %.1f ns after fab_rx_ready returned, %0d stored TLPs at fab_rx",
+             free, free - fall, free - released, stored_waiting(stored));
+    start = $realtime;
+    while (!ltssm_link_up && !overdue(start, 3000.0, "link not back in L0 after ltssm_link_down fell"))
+      @(negedge core_clk);
+    waiting = stored_waiting(stored);
+    if (waiting > 0)
+      error($sformatf("link back in L0 while %0d TLPs stored before the link down wait at fab_rx", waiting));
     wait_active(6000.0);
     check_initfc(default_hdr, default_data);
     drain(6000.0);
@@ -1587,7 +1638,7 @@ module pcie_port_tb;
     end
     later.push_back(make_tlp(next_partner_id, CL_P, 0, 64, 1, 0));
     next_partner_id++;
-    relink_stalled(stored, later);
+    relink_stalled(stored, later, 2500.0);
 
     // small TLPs of every type on both VCs
     stored.delete();
@@ -1596,7 +1647,7 @@ module pcie_port_tb;
       stored.push_back(mixed_tlp(i));
     for (int i = 0; i < 30; i++)
       later.push_back(mixed_tlp(i + 1));
-    relink_stalled(stored, later);
+    relink_stalled(stored, later, 2500.0);
     counter_expect(REG_CNT_RX_OVERFLOW, 0, 0, "CNT_RX_OVERFLOW");
   endtask
 
