@@ -186,6 +186,8 @@ package bench_pkg;
   // link and fabric observations
   int dut_initfc_hdr [6];
   int dut_initfc_data [6];
+  real dut_initfc1_time [6];
+  real dut_past_init1_time = 0.0;
   int dut_hdr_left [6];
   int dut_data_left [6];
   bit dut_finite [6];

@@ -614,6 +614,10 @@ module partner_link (
         error($sformatf("partner: unknown DLLP %08h", payload));
         return;
       end
+      if (kind[7:6] == 2'b01)
+        dut_initfc1_time[index] = $realtime;
+      else
+        dut_past_init1_time = $realtime;
       if (dl_state == DL_INIT1) begin
         dut_hdr_limit[index] = hdr;
         dut_data_limit[index] = data;
@@ -637,6 +641,7 @@ module partner_link (
         error($sformatf("partner: unknown DLLP %08h", payload));
         return;
       end
+      dut_past_init1_time = $realtime;
       if (dl_state == DL_INIT2)
         dl_state = DL_ACTIVE;
       if (dl_state == DL_ACTIVE) begin
@@ -686,6 +691,7 @@ module partner_link (
       good = 0;
     end
     dut_sent_tlps++;
+    dut_past_init1_time = $realtime;
     if (first_tx_seq < 0)
       first_tx_seq = seq;
     if (dl_state == DL_INIT2)

@@ -266,6 +266,55 @@ module pcie_port_tb;
       error("fab_rx_valid while the core is in reset");
   end
 
+  // InitFC1 repeat in DL_Init1, at the partner. The DL enters DL_Init1 at a rise of ltssm_link_up and
+  // has left it once an InitFC2, an UpdateFC or a TLP of ours reaches the partner. Each (VC, type)
+  // needs an InitFC1 within 34 us of the entry and of its previous InitFC1 (PCI Express Base
+  // Specification, Data Link Layer, section on flow control initialization).
+  localparam real INITFC1_REPEAT = 34000.0;
+  localparam string CLASS_NAME [3] = '{"P", "NP", "Cpl"};
+  bit init1_open = 0;
+  logic init1_link_before = 0;
+  real init1_entry = 0.0;
+  real initfc1_last [6];
+  real init1_first [6];
+  bit initfc1_missed [6];
+  int init1_entries = 0;
+  real initfc1_wait_peak = 0.0;
+
+  always @(posedge core_clk) begin
+    if (core_rst_n && ltssm_link_up && !init1_link_before) begin
+      init1_open = 1;
+      init1_entry = $realtime;
+      init1_entries++;
+      for (int i = 0; i < 6; i++) begin
+        initfc1_last[i] = $realtime;
+        init1_first[i] = -1.0;
+        initfc1_missed[i] = 0;
+      end
+    end
+    init1_link_before = ltssm_link_up;
+
+    if (init1_open)
+      for (int i = 0; i < 6; i++) begin
+        if (dut_initfc1_time[i] > initfc1_last[i]) begin
+          if (dut_initfc1_time[i] - initfc1_last[i] > initfc1_wait_peak)
+            initfc1_wait_peak = dut_initfc1_time[i] - initfc1_last[i];
+          if (init1_first[i] < 0.0)
+            init1_first[i] = dut_initfc1_time[i] - init1_entry;
+          initfc1_last[i] = dut_initfc1_time[i];
+        end
+        if (!initfc1_missed[i] && $realtime - initfc1_last[i] > INITFC1_REPEAT) begin
+          initfc1_missed[i] = 1;
+          error($sformatf("no InitFC1 for VC%0d %s at the partner for 34 us in DL_Init1 (entered at %.3f ns, %s)",
+                          i / 3, CLASS_NAME[i % 3], init1_entry,
+                          init1_first[i] < 0.0 ? "none since" : $sformatf("last at %.3f ns", initfc1_last[i])));
+        end
+      end
+
+    if (!core_rst_n || !ltssm_link_up || dut_past_init1_time >= init1_entry)
+      init1_open = 0;
+  end
+
   // While committed TLPs wait at fab_rx after a link down, ltssm_link_down holds the link in Detect
   bit hold_expected = 0;
 
@@ -1603,6 +1652,20 @@ module pcie_port_tb;
     if (waiting > 0)
       error($sformatf("link back in L0 while %0d TLPs stored before the link down wait at fab_rx", waiting));
     wait_active(6000.0);
+    begin
+      real first;
+      real all;
+      first = init1_first[0];
+      all = init1_first[0];
+      foreach (init1_first[i]) begin
+        if (init1_first[i] < first)
+          first = init1_first[i];
+        if (init1_first[i] > all)
+          all = init1_first[i];
+      end
+      $display("%0.3f ns DL_Init1 entered at %.3f ns, %.1f ns after ltssm_link_down fell; first InitFC1 at the partner %.1f ns after the entry, all six %.1f ns after",
+               $realtime, init1_entry, init1_entry - free, first, all);
+    end
     check_initfc(default_hdr, default_data);
     drain(6000.0);
     rx_ready_mode = 0;
@@ -1631,14 +1694,16 @@ module pcie_port_tb;
     tlp_t stored [$];
     tlp_t later [$];
 
-    // six 64-DW writes fill VC0 P's 96 data credits, and a seventh follows the link down
+    // Six 64-DW writes fill VC0 P's 96 data credits, and a seventh follows the link down. The fabric
+    // stays stopped for 40 us, past the 34 us InitFC1 repeat, so a link that trained at once would
+    // wait in DL_Init1 without InitFC1.
     for (int i = 0; i < 6; i++) begin
       stored.push_back(make_tlp(next_partner_id, CL_P, 0, 64, 1, 0));
       next_partner_id++;
     end
     later.push_back(make_tlp(next_partner_id, CL_P, 0, 64, 1, 0));
     next_partner_id++;
-    relink_stalled(stored, later, 2500.0);
+    relink_stalled(stored, later, 40000.0);
 
     // small TLPs of every type on both VCs
     stored.delete();
@@ -1940,6 +2005,9 @@ module pcie_port_tb;
              delivered_rx, delivered_tx, lost_rx, lost_tx, naks_sent, naks_received, replays_sent);
     $display("retrain pulses %0d, Recoveries %0d, link downs %0d; packets cut at the end of the data stream %0d", retrains, recoveries,
              link_downs, cut_packets);
+    if (init1_entries > 0)
+      $display("DL_Init1 entered %0d times; longest wait for an InitFC1 of one (VC, type) at the partner %.1f ns",
+               init1_entries, initfc1_wait_peak);
     if (errors == 0)
       $display("BENCH PASS");
     else
