@@ -155,23 +155,34 @@ Bench runs
    * - ``test=link``
      - Recovery in mid-traffic; link down and up; six bad sync headers on lane 3; then a Recovery
        held with training blocks and no EIEOS, in which every lane gets five bad sync headers about
-       24 blocks apart and then four about three blocks apart; the link is released. Then with
-       ``fab_rx_ready`` low, six acknowledged 64-DW VC0 posted writes (all 96 data credits), a link
-       down and up, and a seventh write queued at the partner; ``fab_rx_ready`` turns random 2.5 us
-       later, or once that write is acknowledged. The same with 30 small TLPs of every type on both VCs before the link down and 30
-       after
+       24 blocks apart and then four about three blocks apart; the link is released. Then, with the
+       CREDIT registers at their defaults and ``fab_rx_ready`` low, six acknowledged 64-DW VC0
+       posted writes (all 96 data credits), a link down, and a seventh write queued at the partner;
+       ``fab_rx_ready`` stays low for 40 us from the link fall and then turns random. Without the
+       hold of ``ltssm_link_down`` the LTSSM model would retrain about 260 ns after the fall. The
+       same with 30 small TLPs of every type on both VCs before the link down, 30 after, and a
+       stall of 2.5 us
      - the DL re-initializes and the first TLP after link down is numbered 0; lane 3 loses lock and
        the link recovers; lock kept through the first five bad headers and lost on all lanes by the
        second four; all lanes relock on the next EIEOS and the link returns to L0; every TLP not
-       lost at the link down arrives once. With ``fab_rx_ready`` low our DL is still in DL_Init1
-       after the 2.5 us; then every TLP arrives once and in order, CNT_RX_OVERFLOW stays 0, InitFC
-       equals the CREDIT registers and every credit is returned (VC0 P limit 33/112 after the
-       seventh write)
+       lost at the link down arrives once. While ``fab_rx_ready`` is low after the link down,
+       ``ltssm_link_down`` stays high, the link stays in Detect and STATUS reads DL_Inactive; the
+       link is not back in L0 while a stored TLP waits at ``fab_rx``; then every TLP arrives once
+       and in order, CNT_RX_OVERFLOW stays 0, InitFC equals the CREDIT registers and every credit
+       is returned (VC0 P limit 33/112 after the seventh write). A link that trained during the
+       stall and waited in DL_Init1 without InitFC1 would fail the 34 us check below
 
 Checks in every run: ``ltssm_link_down`` never falls while ``ltssm_link_up`` is high,
 ``fab_tx_ready`` and ``fab_rx_valid`` stay low during a core reset, ``fab_rx`` beats hold until they
 move, no TLP reaches the partner beyond its credit, and the partner accepts only well-formed blocks
 and tokens.
+
+Every run also checks the InitFC1 repeat of the PCI Express Base Specification (Data Link Layer,
+section on flow control initialization) at the partner. Each rise of ``ltssm_link_up`` starts
+DL_Init1, which ends when the link falls or when an InitFC2, an UpdateFC or a TLP of ours reaches
+the partner. Until then every (VC, type) must have an InitFC1 at the partner within 34 us of the
+rise and of its previous InitFC1. The run's last lines give the number of entries and the longest
+wait, which is about 45 ns in ``test=link``.
 
 The partner model scrambles by the same rule as the design, so the link alone would not show that
 rule to be wrong. Every run therefore also reads ``pipe_tx_data`` from power-on against constants
@@ -325,6 +336,8 @@ Not tested yet
   in one word, a timeout replay overtaking its first copy, sequence numbers 2,048 and 2,049 behind,
   and data limits that only the rounded sum refuses.
 * A CREDIT field of 0, and single-VC throughput.
+* A controller that trains while ``ltssm_link_down`` is high. The LTSSM model always holds Detect,
+  so the DL's own wait in DL_Init1 for the queues to drain is never reached.
 
 Known weaknesses
 ----------------
@@ -345,7 +358,17 @@ Known weaknesses
   kills the mutant, but this last step is not proved, so the mutant is not claimed as equivalent.
 * The 12 runs together took 33.9 s of CPU time in sign-off's bench at c8f072b, under the 40 s
   budget, and 42 to 61 s on a loaded machine before. The skew run at -5,300 ppm takes 13 to 30 s of
-  that for its 100 us window.
+  that for its 100 us window. The 40 us fabric stall of ``test=link`` (61 us in all) adds about
+  2 s, and three sign-off bench runs with it, on a machine running other work, took 28.0 to
+  37.1 s.
+* ``ltssm_link_down`` falls once ``rx_queue`` is empty, and the last one or two beats can then
+  still be in the ``fab_rx`` output and skid registers of ``vc_arbiter``. In the second relink part
+  of ``test=link`` it fell with a one-beat TLP still offered at ``fab_rx``. The bench checks only
+  that the link is not back in L0 while a stored TLP waits, which holds there because the random
+  ``fab_rx_ready`` takes the beat long before the model's 260 ns of training. A run of a scratch
+  copy that stopped the fabric again with one such TLP left saw the link train and the DL reach
+  DL_Active while it waited. Nothing was lost and the credits and the order were right, but the
+  interface does not yet say whether the hold covers those registers.
 * The checkers inside the design are not part of sign-off's bench, so gatesim, mutants and coverage
   do not use them, and CI does not run them. A change that breaks the 24-cycle bound shows only in
   ``make bench-inside``, ``make ppm-skew`` or ``make signoff``. Their build takes the clock gate model
