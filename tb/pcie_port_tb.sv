@@ -266,6 +266,65 @@ module pcie_port_tb;
       error("fab_rx_valid while the core is in reset");
   end
 
+  // InitFC1 repeat in DL_Init1, at the partner. The DL enters DL_Init1 at a rise of ltssm_link_up and
+  // has left it once an InitFC2, an UpdateFC or a TLP of ours reaches the partner. Each (VC, type)
+  // needs an InitFC1 within 34 us of the entry and of its previous InitFC1 (PCI Express Base
+  // Specification, Data Link Layer, section on flow control initialization).
+  localparam real INITFC1_REPEAT = 34000.0;
+  localparam string CLASS_NAME [3] = '{"P", "NP", "Cpl"};
+  bit init1_open = 0;
+  logic init1_link_before = 0;
+  real init1_entry = 0.0;
+  real initfc1_last [6];
+  real init1_first [6];
+  bit initfc1_missed [6];
+  int init1_entries = 0;
+  real initfc1_wait_peak = 0.0;
+
+  always @(posedge core_clk) begin
+    if (core_rst_n && ltssm_link_up && !init1_link_before) begin
+      init1_open = 1;
+      init1_entry = $realtime;
+      init1_entries++;
+      for (int i = 0; i < 6; i++) begin
+        initfc1_last[i] = $realtime;
+        init1_first[i] = -1.0;
+        initfc1_missed[i] = 0;
+      end
+    end
+    init1_link_before = ltssm_link_up;
+
+    if (init1_open)
+      for (int i = 0; i < 6; i++) begin
+        if (dut_initfc1_time[i] > initfc1_last[i]) begin
+          if (dut_initfc1_time[i] - initfc1_last[i] > initfc1_wait_peak)
+            initfc1_wait_peak = dut_initfc1_time[i] - initfc1_last[i];
+          if (init1_first[i] < 0.0)
+            init1_first[i] = dut_initfc1_time[i] - init1_entry;
+          initfc1_last[i] = dut_initfc1_time[i];
+        end
+        if (!initfc1_missed[i] && $realtime - initfc1_last[i] > INITFC1_REPEAT) begin
+          initfc1_missed[i] = 1;
+          error($sformatf("no InitFC1 for VC%0d %s at the partner for 34 us in DL_Init1 (entered at %.3f ns, %s)",
+                          i / 3, CLASS_NAME[i % 3], init1_entry,
+                          init1_first[i] < 0.0 ? "none since" : $sformatf("last at %.3f ns", initfc1_last[i])));
+        end
+      end
+
+    if (!core_rst_n || !ltssm_link_up || dut_past_init1_time >= init1_entry)
+      init1_open = 0;
+  end
+
+  // While committed TLPs wait at fab_rx after a link down, ltssm_link_down holds the link in Detect
+  bit hold_expected = 0;
+
+  always @(negedge core_clk)
+    if (hold_expected && (!ltssm_link_down || link_phase == PH_L0)) begin
+      error($sformatf("ltssm_link_down %0d and link phase %0d while committed TLPs wait at fab_rx",
+                      ltssm_link_down, link_phase));
+      hold_expected = 0;
+    end
+
   // apb_pready stays low from the third apb_clk edge of an APB reset, as the ports above
   int apb_edges_in_reset = 0;
 
@@ -1603,11 +1662,27 @@ module pcie_port_tb;
     check_credit_returned();
   endtask
 
-  // One link down and up while acknowledged TLPs wait at fab_rx with fab_rx_ready low. The DL must stay
-  // in DL_Init1 until they have left, then every TLP is delivered and every credit comes back.
-  task automatic relink_stalled(input tlp_t stored [$], input tlp_t later [$]);
+  function automatic int stored_waiting(tlp_t stored [$]);
+    int count;
+    count = 0;
+    foreach (stored[i])
+      if (waiting_at_fabric(stored[i].id))
+        count++;
+    return count;
+  endfunction
+
+  // One link down while acknowledged TLPs wait at fab_rx, with fab_rx_ready low for stall ns from the
+  // link fall. ltssm_link_down holds the link in Detect, and so the DL in DL_Inactive, until they have
+  // left. Then the link trains, every TLP is delivered once and every credit comes back.
+  task automatic relink_stalled(input tlp_t stored [$], input tlp_t later [$], input real stall);
     logic [31:0] status;
     real start;
+    real fall;
+    real released;
+    real free;
+    real pause;
+    int waiting;
+    bit status_wrong;
     rx_ready_mode = 2;
     foreach (stored[i])
       partner_tlps.push_back(stored[i]);
@@ -1616,32 +1691,71 @@ module pcie_port_tb;
            && !overdue(start, 3000.0, "TLPs before the link down not all acknowledged"))
       #20;
     #100;
+    if (!fab_rx_valid)
+      error("no stored TLP offered at fab_rx before the link down");
     $display("%0.3f ns %0d TLPs acknowledged and waiting at fab_rx, link down", $realtime, stored.size());
 
     // every one of them was acknowledged, so none may be lost
     test_link_down = 1;
+    wait (!ltssm_link_up);
+    fall = $realtime;
     #20;
     test_link_down = 0;
     foreach (expect_rx[i])
       expect_rx[i].optional = 0;
-    start = $realtime;
-    while (link_phase != PH_L0 && !overdue(start, 3000.0, "link not back in L0"))
-      #10;
     foreach (later[i])
       partner_tlps.push_back(later[i]);
 
-    // the port may take the later TLPs only once the stored ones have left
-    start = $realtime;
-    while ((partner_tlps.size() > 0 || partner_acked_seq != ((partner_next_tx_seq - 1) & 12'hFFF))
-           && $realtime - start < 2500.0)
-      #20;
-    apb_read(REG_STATUS, status);
-    $display("%0.3f ns fab_rx still stalled: DL state %0d, partner DL %0d", $realtime, status[1:0],
-             partner_dl_state);
-    if (status[1:0] != 2'd1)
-      error($sformatf("DL state %0d while committed TLPs wait at fab_rx, expected DL_Init1", status[1:0]));
+    // held in Detect for the whole stall
+    hold_expected = 1;
+    status_wrong = 0;
+    while ($realtime - fall < stall) begin
+      apb_read(REG_STATUS, status);
+      if (status[1:0] != 2'd0 && !status_wrong) begin
+        error($sformatf("DL state %0d while committed TLPs wait at fab_rx, expected DL_Inactive", status[1:0]));
+        status_wrong = 1;
+      end
+      pause = stall - ($realtime - fall);
+      if (pause > 2000.0)
+        pause = 2000.0;
+      if (pause > 0.0)
+        #(pause);
+    end
+    hold_expected = 0;
+    $display("%0.3f ns fab_rx stalled %.1f us after the link fall: ltssm_link_down %0d, phase %0d, DL state %0d, partner DL %0d",
+             $realtime, ($realtime - fall) / 1000.0, ltssm_link_down, link_phase, status[1:0], partner_dl_state);
+
+    // ltssm_link_down falls once the stored TLPs have left, and only then does the link train
     rx_ready_mode = 1;
+    released = $realtime;
+    do begin
+      @(posedge core_clk);
+      #0.1;
+    end while (ltssm_link_down && !overdue(released, 6000.0, "ltssm_link_down still high after fab_rx_ready returned"));
+    free = $realtime - 0.1;
+    $display("%0.3f ns ltssm_link_down low %.1f ns after the link fall and %.1f ns after fab_rx_ready returned, %0d stored TLPs at fab_rx",
+             free, free - fall, free - released, stored_waiting(stored));
+    start = $realtime;
+    while (!ltssm_link_up && !overdue(start, 3000.0, "link not back in L0 after ltssm_link_down fell"))
+      @(negedge core_clk);
+    waiting = stored_waiting(stored);
+    if (waiting > 0)
+      error($sformatf("link back in L0 while %0d TLPs stored before the link down wait at fab_rx", waiting));
     wait_active(6000.0);
+    begin
+      real first;
+      real all;
+      first = init1_first[0];
+      all = init1_first[0];
+      foreach (init1_first[i]) begin
+        if (init1_first[i] < first)
+          first = init1_first[i];
+        if (init1_first[i] > all)
+          all = init1_first[i];
+      end
+      $display("%0.3f ns DL_Init1 entered at %.3f ns, %.1f ns after ltssm_link_down fell; first InitFC1 at the partner %.1f ns after the entry, all six %.1f ns after",
+               $realtime, init1_entry, init1_entry - free, first, all);
+    end
     check_initfc(default_hdr, default_data);
     drain(6000.0);
     rx_ready_mode = 0;
@@ -1670,14 +1784,16 @@ module pcie_port_tb;
     tlp_t stored [$];
     tlp_t later [$];
 
-    // six 64-DW writes fill VC0 P's 96 data credits, and a seventh follows the link down
+    // Six 64-DW writes fill VC0 P's 96 data credits, and a seventh follows the link down. The fabric
+    // stays stopped for 40 us, past the 34 us InitFC1 repeat, so a link that trained at once would
+    // wait in DL_Init1 without InitFC1.
     for (int i = 0; i < 6; i++) begin
       stored.push_back(make_tlp(next_partner_id, CL_P, 0, 64, 1, 0));
       next_partner_id++;
     end
     later.push_back(make_tlp(next_partner_id, CL_P, 0, 64, 1, 0));
     next_partner_id++;
-    relink_stalled(stored, later);
+    relink_stalled(stored, later, 40000.0);
 
     // small TLPs of every type on both VCs
     stored.delete();
@@ -1686,7 +1802,7 @@ module pcie_port_tb;
       stored.push_back(mixed_tlp(i));
     for (int i = 0; i < 30; i++)
       later.push_back(mixed_tlp(i + 1));
-    relink_stalled(stored, later);
+    relink_stalled(stored, later, 2500.0);
     counter_expect(REG_CNT_RX_OVERFLOW, 0, 0, "CNT_RX_OVERFLOW");
   endtask
 
@@ -1979,6 +2095,9 @@ module pcie_port_tb;
              delivered_rx, delivered_tx, lost_rx, lost_tx, naks_sent, naks_received, replays_sent);
     $display("retrain pulses %0d, Recoveries %0d, link downs %0d; packets cut at the end of the data stream %0d", retrains, recoveries,
              link_downs, cut_packets);
+    if (init1_entries > 0)
+      $display("DL_Init1 entered %0d times; longest wait for an InitFC1 of one (VC, type) at the partner %.1f ns",
+               init1_entries, initfc1_wait_peak);
     if (errors == 0)
       $display("BENCH PASS");
     else
