@@ -300,13 +300,16 @@ Every decision that advances NEXT_RCV_SEQ requests an Ack at once if none is pen
 updates the pending Ack's number. A Nak replaces a pending Ack. ACK_TIMER sets the minimum spacing
 of the Acks that ``tx_dll`` takes into a DLLP slot. A DLLP in a slot goes out in a free DW pair of
 the last word of the TLP in transmission, or in a word of its own ahead of the next TLP. Each TLP
-start, new or replayed, gives the DLLPs a turn, and while that turn is owed a waiting DLLP holds
-back the next TLP start until the slots are empty. An Ack therefore goes out behind the TLP in
-transmission, and reaches ``pipe_tx_data`` within the 40 core cycles of the idle path (see below)
-plus the words of that TLP, as the PCI Express Base Specification allows for (Data Link Layer,
-section on Ack/Nak latency), unless ACK_TIMER holds it. UpdateFC and InitFC take a slot only when
-both are free, so one slot is always left for the Ack. An UpdateFC that waits behind another DLLP
-can miss a turn and wait for one more TLP. A DLLP that fails its CRC-16 is counted and dropped. Ack and
+start, new or replayed, gives the DLLPs a turn. While that turn is owed, a waiting DLLP holds back
+the next TLP start for one cycle, and the empty word that this leaves in the pipeline carries the
+DLLPs. An Ack therefore goes out behind the TLP in transmission, and reaches ``pipe_tx_data`` within
+the 40 core cycles of the idle path (see below) plus the words of that TLP, as the PCI Express Base
+Specification allows for (Data Link Layer, section on Ack/Nak latency), unless ACK_TIMER holds it.
+A turn costs the transmitter at most one word. If ``tx_lanes`` holds the output just as the empty
+word arrives, the word closes up and the DLLP waits for the next turn, one TLP later. UpdateFC and
+InitFC take a slot only when both are free, so one slot is always left for the Ack, and an UpdateFC
+that waits behind another DLLP can also miss a turn. A DLLP that fails its CRC-16 is counted and
+dropped. Ack and
 Nak are taken only in DL_Active and go to ``tx_dll``. Flow-control DLLPs go to the credit gate as
 the latest limit per (VC, type): InitFC1 and InitFC2 in DL_Init1, UpdateFC in DL_Init2 and
 DL_Active. An InitFC that arrives after DL_Init1 is stale and is ignored. When one word carries two

@@ -161,6 +161,7 @@ module pcie_port #(
   logic [5:0]        fc_freed;
   logic              layout_ready;
   logic              queues_drained;
+  logic              rx_drained;
   logic              fc_init;
   logic              rx_retrain_req;
   logic [1:0]        bad_tlp;
@@ -202,7 +203,7 @@ module pcie_port #(
     .fc_data_alloc   (fc_data_alloc),
     .fc_freed        (fc_freed),
     .layout_ready    (layout_ready),
-    .queues_drained  (queues_drained),
+    .queues_drained  (rx_drained),
     .fc_init         (fc_init),
     .bad_tlp         (bad_tlp),
     .bad_dllp        (bad_dllp),
@@ -278,6 +279,9 @@ module pcie_port #(
   logic       apb_ready_held;
 
   assign fab_rx_valid = rx_valid_held & core_rst_n_early;
+
+  // Nothing committed left in the queues or in the fab_rx output and skid registers
+  assign rx_drained = queues_drained & ~rx_valid_held;
   assign fab_tx_ready = tx_ready_held & {6{core_rst_n_early}};
 
   // Ordering within each VC

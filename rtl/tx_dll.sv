@@ -709,19 +709,21 @@ module tx_dll (
     end
   end
 
-  // A TLP start, new or replayed, owes the DLLPs a turn: while it is owed, a DLLP in a slot holds back
-  // the next TLP start until the slots have emptied, into the last TLP word's free DW pairs or a word of
-  // DLLPs. A DLLP that enters while they empty waits for the turn after the next TLP, so neither side
-  // can hold the other back for longer than one TLP or one word of DLLPs. A due Ack is thus sent behind
-  // the TLP in transmission, ahead of the next.
+  // DLLP turn. Each TLP start, new or replayed, owes the DLLPs a turn. While it is owed, a DLLP in a
+  // slot holds back the next TLP start for one cycle in which nothing enters the pipeline, and that
+  // gap reaches stage B as a word for the DLLPs, so a due Ack is sent behind the TLP in transmission.
+  // The gap closes if tx_lanes holds the output then, and the DLLP waits for the next turn.
+  logic dllp_gap;
+
   assign dllp_hold = dllp_owed && slot_valid[0];
+  assign dllp_gap = dllp_hold && (replay_active ? issue_start && !retry : !frame_active && t_free);
 
   always_ff @(posedge clk) begin
     if (!link_rst_n) begin
       dllp_owed <= 1'b0;
     end else if (start_tlp || (issue && issue_start)) begin
       dllp_owed <= 1'b1;
-    end else if (slot_pop == 2'd2 || (slot_pop == 2'd1 && !slot_valid[1])) begin
+    end else if (dllp_gap || slot_pop == 2'd2 || (slot_pop == 2'd1 && !slot_valid[1])) begin
       dllp_owed <= 1'b0;
     end
   end
