@@ -1671,18 +1671,42 @@ module pcie_port_tb;
     return count;
   endfunction
 
+  // Detect held for length ns: ltssm_link_down high and the link out of L0 (checked at every edge while
+  // hold_expected is set), and STATUS at DL_Inactive at least every microsecond
+  task automatic expect_held(input real length, output logic [31:0] status);
+    real start;
+    real pause;
+    bit status_wrong;
+    start = $realtime;
+    status_wrong = 0;
+    forever begin
+      apb_read(REG_STATUS, status);
+      if (status[1:0] != 2'd0 && !status_wrong) begin
+        error($sformatf("DL state %0d while committed TLPs wait at fab_rx, expected DL_Inactive", status[1:0]));
+        status_wrong = 1;
+      end
+      pause = length - ($realtime - start);
+      if (pause <= 0.0)
+        break;
+      if (pause > 1000.0)
+        pause = 1000.0;
+      #(pause);
+    end
+  endtask
+
   // One link down while acknowledged TLPs wait at fab_rx, with fab_rx_ready low for stall ns from the
   // link fall. ltssm_link_down holds the link in Detect, and so the DL in DL_Inactive, until they have
-  // left. Then the link trains, every TLP is delivered once and every credit comes back.
-  task automatic relink_stalled(input tlp_t stored [$], input tlp_t later [$], input real stall);
+  // left. Then the link trains, every TLP is delivered once and every credit comes back. With hold_last
+  // above 0 the fabric stops again while the last stored TLP, one beat alone, waits at fab_rx with the
+  // queues behind it empty, and the hold must last through that stop too.
+  task automatic relink_stalled(input tlp_t stored [$], input tlp_t later [$], input real stall,
+                                input real hold_last = 0.0);
     logic [31:0] status;
     real start;
     real fall;
     real released;
     real free;
-    real pause;
     int waiting;
-    bit status_wrong;
     rx_ready_mode = 2;
     foreach (stored[i])
       partner_tlps.push_back(stored[i]);
@@ -1708,22 +1732,30 @@ module pcie_port_tb;
 
     // held in Detect for the whole stall
     hold_expected = 1;
-    status_wrong = 0;
-    while ($realtime - fall < stall) begin
-      apb_read(REG_STATUS, status);
-      if (status[1:0] != 2'd0 && !status_wrong) begin
-        error($sformatf("DL state %0d while committed TLPs wait at fab_rx, expected DL_Inactive", status[1:0]));
-        status_wrong = 1;
-      end
-      pause = stall - ($realtime - fall);
-      if (pause > 2000.0)
-        pause = 2000.0;
-      if (pause > 0.0)
-        #(pause);
-    end
-    hold_expected = 0;
+    expect_held(stall - ($realtime - fall), status);
     $display("%0.3f ns fab_rx stalled %.1f us after the link fall: ltssm_link_down %0d, phase %0d, DL state %0d, partner DL %0d",
              $realtime, ($realtime - fall) / 1000.0, ltssm_link_down, link_phase, status[1:0], partner_dl_state);
+
+    // The fabric takes all but the last stored TLP and stops. The sink counts a beat at the falling
+    // edge before it moves, so a stop at the next rising edge keeps ready low for the last TLP.
+    if (hold_last > 0.0) begin
+      tlp_t last;
+      last = stored[stored.size() - 1];
+      rx_ready_mode = 1;
+      start = $realtime;
+      while (stored_waiting(stored) > 1 && !overdue(start, 2000.0, "stored TLPs but the last not taken"))
+        @(posedge core_clk);
+      rx_ready_mode = 2;
+      repeat (20) @(negedge core_clk);
+      if (!(fab_rx_valid && fab_rx_sop && fab_rx_eop && id_of(fab_rx_hdr) == last.id) || stored_waiting(stored) != 1)
+        error($sformatf("last stored TLP id %0h not alone at fab_rx (valid %0d sop %0d eop %0d id %0h, %0d waiting)",
+                        last.id, fab_rx_valid, fab_rx_sop, fab_rx_eop, id_of(fab_rx_hdr), stored_waiting(stored)));
+      start = $realtime;
+      expect_held(hold_last, status);
+      $display("%0.3f ns one-beat TLP id %0h held at fab_rx for %.1f us with the queues empty: ltssm_link_down %0d, phase %0d, DL state %0d",
+               $realtime, last.id, ($realtime - start) / 1000.0, ltssm_link_down, link_phase, status[1:0]);
+    end
+    hold_expected = 0;
 
     // ltssm_link_down falls once the stored TLPs have left, and only then does the link train
     rx_ready_mode = 1;
@@ -1786,14 +1818,16 @@ module pcie_port_tb;
 
     // Six 64-DW writes fill VC0 P's 96 data credits, and a seventh follows the link down. The fabric
     // stays stopped for 40 us, past the 34 us InitFC1 repeat, so a link that trained at once would
-    // wait in DL_Init1 without InitFC1.
+    // wait in DL_Init1 without InitFC1. A read behind the writes is then held alone at fab_rx for 2 us.
     for (int i = 0; i < 6; i++) begin
       stored.push_back(make_tlp(next_partner_id, CL_P, 0, 64, 1, 0));
       next_partner_id++;
     end
+    stored.push_back(make_tlp(next_partner_id, CL_NP, 0, 1, 0, 0));
+    next_partner_id++;
     later.push_back(make_tlp(next_partner_id, CL_P, 0, 64, 1, 0));
     next_partner_id++;
-    relink_stalled(stored, later, 40000.0);
+    relink_stalled(stored, later, 40000.0, 2000.0);
 
     // small TLPs of every type on both VCs
     stored.delete();
