@@ -166,17 +166,19 @@ Bench runs
        held with training blocks and no EIEOS, in which every lane gets five bad sync headers about
        24 blocks apart and then four about three blocks apart; the link is released. Then, with the
        CREDIT registers at their defaults and ``fab_rx_ready`` low, six acknowledged 64-DW VC0
-       posted writes (all 96 data credits), a link down, and a seventh write queued at the partner;
-       ``fab_rx_ready`` stays low for 40 us from the link fall and then turns random. Without the
-       hold of ``ltssm_link_down`` the LTSSM model would retrain about 260 ns after the fall. The
-       same with 30 small TLPs of every type on both VCs before the link down, 30 after, and a
-       stall of 2.5 us
+       posted writes (all 96 data credits) and a one-beat read behind them, a link down, and a
+       seventh write queued at the partner; ``fab_rx_ready`` stays low for 40 us from the link fall
+       and then turns random until only the read is left, which is held at ``fab_rx`` for 2 us more
+       with the queues behind it empty. Without the hold of ``ltssm_link_down`` the LTSSM model
+       would retrain about 260 ns after the fall. The same with 30 small TLPs of every type on both
+       VCs before the link down, 30 after, and a stall of 2.5 us
      - the DL re-initializes and the first TLP after link down is numbered 0; lane 3 loses lock and
        the link recovers; lock kept through the first five bad headers and lost on all lanes by the
        second four; all lanes relock on the next EIEOS and the link returns to L0; every TLP not
        lost at the link down arrives once. While ``fab_rx_ready`` is low after the link down,
-       ``ltssm_link_down`` stays high, the link stays in Detect and STATUS reads DL_Inactive; the
-       link is not back in L0 while a stored TLP waits at ``fab_rx``; then every TLP arrives once
+       ``ltssm_link_down`` stays high, the link stays in Detect and STATUS reads DL_Inactive, also
+       through the 2 us in which the read alone is offered at ``fab_rx``; the link is not back in
+       L0 while a stored TLP waits at ``fab_rx``; then every TLP arrives once
        and in order, CNT_RX_OVERFLOW stays 0, InitFC equals the CREDIT registers and every credit
        is returned (VC0 P limit 33/112 after the seventh write). A link that trained during the
        stall and waited in DL_Init1 without InitFC1 would fail the 34 us check below
@@ -369,15 +371,9 @@ Known weaknesses
   budget, and 42 to 61 s on a loaded machine before. The skew run at -5,300 ppm takes 13 to 30 s of
   that for its 100 us window. The 40 us fabric stall of ``test=link`` (61 us in all) adds about
   2 s, and three sign-off bench runs with it, on a machine running other work, took 28.0 to
-  37.1 s.
-* ``ltssm_link_down`` falls once ``rx_queue`` is empty, and the last one or two beats can then
-  still be in the ``fab_rx`` output and skid registers of ``vc_arbiter``. In the second relink part
-  of ``test=link`` it fell with a one-beat TLP still offered at ``fab_rx``. The bench checks only
-  that the link is not back in L0 while a stored TLP waits, which holds there because the random
-  ``fab_rx_ready`` takes the beat long before the model's 260 ns of training. A run of a scratch
-  copy that stopped the fabric again with one such TLP left saw the link train and the DL reach
-  DL_Active while it waited. Nothing was lost and the credits and the order were right, but the
-  interface does not yet say whether the hold covers those registers.
+  37.1 s. The 2 us hold of the last read in its first relink part brings ``test=link`` to 63.4 us,
+  and a sign-off bench run with it on a loaded machine took 48.5 s, 6.9 s of it in ``test=link``.
+  Repeated on that machine, ``test=link`` took 5.3 to 7.2 s, and 5.0 to 5.6 s without the hold.
 * The checkers inside the design are not part of sign-off's bench, so gatesim, mutants and coverage
   do not use them, and CI does not run them. A change that breaks the 24-cycle bound shows only in
   ``make bench-inside``, ``make ppm-skew`` or ``make signoff``. Their build takes the clock gate model
