@@ -224,7 +224,8 @@ Link control
      - core_clk
      - 1
      - high after a core reset until ``ltssm_link_up`` has been sampled low, and after a link fall
-       while committed TLPs wait in the receive queues; the controller holds Detect while it is high
+       until every committed TLP has left through ``fab_rx``; the controller holds Detect while it
+       is high
    * - ``ltssm_lane_locked``
      - out
      - core_clk
