@@ -1374,14 +1374,13 @@ module pcie_port_tb;
     counter_expect(REG_CNT_MALFORMED, 112, 112, "CNT_MALFORMED after 112 malformed TLPs");
   endtask
 
-  // Posted writes from the fabric with no gap, 15 or 16 DWs on the link (3DW header, 10 or 11 payload
-  // DWs), so that no TLP's last word has a free DW pair
-  bit full_word_stream = 0;
+  // Posted writes from the fabric with no gap, 3DW header and a payload in the given range
+  bit write_stream = 0;
 
-  task automatic feed_full_word_stream();
-    while (full_word_stream) begin
+  task automatic feed_write_stream(input int shortest, input int longest);
+    while (write_stream) begin
       while (fabric_tlps.size() < 4) begin
-        fabric_tlps.push_back(make_tlp(next_fabric_id, CL_P, 0, rand_range(10, 11), 0, 0));
+        fabric_tlps.push_back(make_tlp(next_fabric_id, CL_P, 0, rand_range(shortest, longest), 0, 0));
         next_fabric_id++;
       end
       @(posedge core_clk);
@@ -1401,9 +1400,10 @@ module pcie_port_tb;
     int sent;
     string interval;
     interval = short_skp ? "SKP every 37 blocks" : "SKP every 370 blocks";
-    full_word_stream = 1;
+    // 15 or 16 DWs on the link, so that no TLP's last word has a free DW pair
+    write_stream = 1;
     fork
-      feed_full_word_stream();
+      feed_write_stream(10, 11);
     join_none
     #100;
 
@@ -1441,7 +1441,7 @@ module pcie_port_tb;
       #10;
     measure_ack = 0;
     measure_fc = 0;
-    full_word_stream = 0;
+    write_stream = 0;
     $display("%0.3f ns %s, fabric TLPs in %.1f%% of the link words, %0d Acks at most %.1f core cycles after the pins (limit %.0f), %0d UpdateFCs at most %.1f (limit %.0f)",
              $realtime, interval, 100.0 * link_share, ack_latency_count, ack_latency_peak, ack_latency_limit,
              fc_latency_count, fc_latency_peak, fc_latency_limit);
@@ -1450,6 +1450,61 @@ module pcie_port_tb;
                       fc_latency_count, sent));
     link.fc_watch.delete();
     ack_latency_limit = 40.0;
+    drain(4000.0);
+  endtask
+
+  // Partner writes in pairs, 6 core cycles apart and 150 between pairs, behind fabric writes of 11 or 12
+  // DWs on the link (6 or 7 payload DWs), whose last words leave DW pairs 2 and 3 free. ACK_TIMER holds
+  // the second Ack for about as long as the first write's UpdateFC takes to follow its Ack, so both DLLP
+  // slots can be full as a last word passes. The limit is the idle path's 40 core cycles, two words of
+  // a fabric TLP and the ACK_TIMER hold, and the gap keeps a lost Ack from being covered by the next.
+  task automatic acks_at_tails(input int pairs);
+    real start;
+    int sent;
+    write_stream = 1;
+    fork
+      feed_write_stream(6, 7);
+    join_none
+    #100;
+
+    ack_latency_count = 0;
+    ack_latency_peak = 0.0;
+    fc_latency_count = 0;
+    fc_latency_peak = 0.0;
+    measure_ack = 1;
+    measure_fc = 1;
+    sent = 0;
+
+    // ACK_TIMER from 7 to 9, since an UpdateFC follows its Ack by about 8 cycles
+    for (int ack_timer = 7; ack_timer <= 9; ack_timer++) begin
+      apb_write(REG_ACK_TIMER, ack_timer);
+      ack_latency_limit = 40.0 + 2.0 + real'(ack_timer);
+      for (int i = 0; i < pairs; i++) begin
+        repeat (2) begin
+          partner_tlps.push_back(make_tlp(next_partner_id, CL_P, 0, 1, 0, 0));
+          next_partner_id++;
+          sent++;
+          repeat (6) @(posedge core_clk);
+        end
+        repeat (150) @(posedge core_clk);
+      end
+    end
+
+    start = $realtime;
+    while ((partner_acked_seq != ((partner_next_tx_seq - 1) & 12'hFFF) || link.fc_watch.size() > 0)
+           && !overdue(start, 2000.0, "Acks and UpdateFCs for the paired partner writes"))
+      #10;
+    measure_ack = 0;
+    measure_fc = 0;
+    write_stream = 0;
+    $display("%0.3f ns paired writes behind short fabric TLPs, %0d Acks at most %.1f core cycles after the pins (limit 42 plus ACK_TIMER, 7 to 9), %0d UpdateFCs at most %.1f (limit %.0f)",
+             $realtime, ack_latency_count, ack_latency_peak, fc_latency_count, fc_latency_peak, fc_latency_limit);
+    if (ack_latency_count != sent || fc_latency_count != sent)
+      error($sformatf("paired writes: %0d Acks and %0d UpdateFCs timed for %0d partner writes", ack_latency_count,
+                      fc_latency_count, sent));
+    link.fc_watch.delete();
+    ack_latency_limit = 40.0;
+    apb_write(REG_ACK_TIMER, 32'h20);
     drain(4000.0);
   endtask
 
@@ -1659,6 +1714,7 @@ module pcie_port_tb;
     wait_active(6000.0);
     acks_behind_stream(1, 6);
     acks_behind_stream(0, 8);
+    acks_at_tails(8);
     check_credit_returned();
   endtask
 
