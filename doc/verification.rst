@@ -150,7 +150,12 @@ Bench runs
        infinite credits, and posted writes from the fabric back to back, each 15 or 16 DWs on the
        link (3DW header and 10 or 11 payload DWs), so no last word has a free DW pair. Meanwhile the
        partner sends a one-DW write every 150 core cycles, six with CTRL[0] at 1, then with CTRL[0]
-       written to 0 until a whole interval of 370 blocks has passed under the stream
+       written to 0 until a whole interval of 370 blocks has passed under the stream. Then the
+       fabric's writes are 11 or 12 DWs on the link (6 or 7 payload DWs), so every last word has DW
+       pairs 2 and 3 free, and the partner sends its one-DW writes in pairs 6 core cycles apart with
+       150 cycles between pairs, eight pairs each at ACK_TIMER 7, 8 and 9. The timer holds the second
+       Ack of a pair until about when the first write's UpdateFC takes a DLLP slot, so the two wait
+       in both slots as a last word passes
      - after 2 us only two reads wait at ``fab_tx`` and nothing else waits anywhere;
        ``fab_tx_ready`` for VC0 NP and later VC1 Cpl low without credit; at least one completion
        waits, so the stale InitFC did not raise the limit; exactly 4 of the twelve completions wait
@@ -160,7 +165,9 @@ Bench runs
        pins (the 40 of the idle path and the two words of a fabric TLP), and the UpdateFC that
        returns its credit within 62 (our share of the credit loop), with every write timed; after
        the CTRL write the partner expects 370 data blocks between SKP sets, after at most two
-       intervals that still have 37
+       intervals that still have 37. With the paired writes each of the 48 Acks reaches the pins
+       within 42 core cycles plus ACK_TIMER, and each UpdateFC within 62. An Ack lost from the
+       second slot is covered only by the next pair's Ack, at least 150 cycles later
    * - ``test=link``
      - Recovery in mid-traffic; link down and up; six bad sync headers on lane 3; then a Recovery
        held with training blocks and no EIEOS, in which every lane gets five bad sync headers about
@@ -374,6 +381,14 @@ Known weaknesses
   37.1 s. The 2 us hold of the last read in its first relink part brings ``test=link`` to 63.4 us,
   and a sign-off bench run with it on a loaded machine took 48.5 s, 6.9 s of it in ``test=link``.
   Repeated on that machine, ``test=link`` took 5.3 to 7.2 s, and 5.0 to 5.6 s without the hold.
+  The paired writes of ``test=credit`` add 4.0 us (26.9 us in all) and about 0.3 s, from six runs
+  each with and without them (medians 2.05 and 1.74 s). The sign-off bench at c392cde took 41.0 s,
+  and with the paired writes 36.3 s, so the load of the machine outweighs the change.
+* The paired writes of ``test=credit`` fill both DLLP slots at a last word only because a write's
+  UpdateFC follows its Ack by about 8 core cycles, which ACK_TIMER 7 to 9 brackets. A change of
+  more than a cycle in that spacing would leave the phase passing without the case. On the RTL of
+  c392cde, 7 of the 24 pairs produce it (6 at ACK_TIMER 8, one at 9), as counted once with a
+  display in a scratch copy of ``tx_dll``. The bench itself cannot see the case.
 * The checkers inside the design are not part of sign-off's bench, so gatesim, mutants and coverage
   do not use them, and CI does not run them. A change that breaks the 24-cycle bound shows only in
   ``make bench-inside``, ``make ppm-skew`` or ``make signoff``. Their build takes the clock gate model
