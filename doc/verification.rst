@@ -325,13 +325,13 @@ Results
      - ``test=skew`` at both offsets, 40c8189
    * - bench runs
      - 12 of 12 pass
-     - all, 3086169
+     - all, 812a927
    * - coverage
      - lines 98.9 %, branches 98.0 % (90 required)
      - ``signoff`` coverage, 3086169
    * - mutants caught
      - 30 of 30 and 19 of 20 in control logic (26 and 14 required)
-     - ``signoff`` mutants, 3086169
+     - ``signoff`` mutants, 812a927
 
 At c8f072b, where the RTL of this round was merged, the draw left two more survivors: the epoch
 step on a failed verdict in ``rx_dll``, because the duplicate behind the damaged TLP of
@@ -339,6 +339,14 @@ step on a failed verdict in ``rx_dll``, because the duplicate behind the damaged
 in the compare for entry 121, because the deep VC1 fill of ``test=registers`` pushed entries 104
 and 105 in one cycle. Both runs were changed so that the case arises, and both mutants are caught
 at 3086169.
+
+At c392cde the draw left the placement of slot 1's DLLP in ``tx_dll`` alive, with bit 0 of
+``place_pair`` inverted in its compare with 3. A last word with DW pairs 2 and 3 free then carries
+only slot 0, while both slots are popped, so the Ack in slot 1 is lost. ``test=credit`` had both
+slots full at such a word three times (UpdateFC and Ack), where no Ack was timed and a later Ack
+covered the lost one. The paired writes of
+``test=credit`` catch it at 812a927, and the one survivor left is the ``rx_queue`` mutant under
+Known weaknesses.
 
 The mutant draw before the DW 7 change (fa606a0) left 28 of 30 and 18 of 20 caught. The change
 itself added one survivor, the epoch step in ``rx_dll``, which the stale duplicate of ``test=replay``
