@@ -1453,17 +1453,18 @@ module pcie_port_tb;
     drain(4000.0);
   endtask
 
-  // Partner writes in pairs, 6 core cycles apart and 150 between pairs, behind fabric writes of 11 or 12
-  // DWs on the link (6 or 7 payload DWs), whose last words leave DW pairs 2 and 3 free. ACK_TIMER holds
-  // the second Ack for about as long as the first write's UpdateFC takes to follow its Ack, so both DLLP
-  // slots can be full as a last word passes. The limit is the idle path's 40 core cycles, two words of
-  // a fabric TLP and the ACK_TIMER hold, and the gap keeps a lost Ack from being covered by the next.
+  // Partner writes in pairs, 6 core cycles apart and 150 between pairs, behind fabric writes of 19 or 20
+  // DWs on the link (14 or 15 payload DWs, three words), whose last words leave DW pairs 2 and 3 free.
+  // ACK_TIMER 8 holds the second Ack for about as long as the first write's UpdateFC takes to follow its
+  // Ack, so both DLLP slots are often full as a last word passes. The limit is the idle path's 40 core
+  // cycles, the three words of a fabric TLP and the ACK_TIMER hold, and the gap keeps a lost Ack from
+  // being covered by the next.
   task automatic acks_at_tails(input int pairs);
     real start;
     int sent;
     write_stream = 1;
     fork
-      feed_write_stream(6, 7);
+      feed_write_stream(14, 15);
     join_none
     #100;
 
@@ -1475,19 +1476,17 @@ module pcie_port_tb;
     measure_fc = 1;
     sent = 0;
 
-    // ACK_TIMER from 7 to 9, since an UpdateFC follows its Ack by about 8 cycles
-    for (int ack_timer = 7; ack_timer <= 9; ack_timer++) begin
-      apb_write(REG_ACK_TIMER, ack_timer);
-      ack_latency_limit = 40.0 + 2.0 + real'(ack_timer);
-      for (int i = 0; i < pairs; i++) begin
-        repeat (2) begin
-          partner_tlps.push_back(make_tlp(next_partner_id, CL_P, 0, 1, 0, 0));
-          next_partner_id++;
-          sent++;
-          repeat (6) @(posedge core_clk);
-        end
-        repeat (150) @(posedge core_clk);
+    // Three-word TLPs leave a wider window than two-word ones, and 8 hits it far more often than 7 or 9
+    apb_write(REG_ACK_TIMER, 8);
+    ack_latency_limit = 40.0 + 3.0 + 8.0;
+    for (int i = 0; i < pairs; i++) begin
+      repeat (2) begin
+        partner_tlps.push_back(make_tlp(next_partner_id, CL_P, 0, 1, 0, 0));
+        next_partner_id++;
+        sent++;
+        repeat (6) @(posedge core_clk);
       end
+      repeat (150) @(posedge core_clk);
     end
 
     start = $realtime;
@@ -1497,8 +1496,9 @@ module pcie_port_tb;
     measure_ack = 0;
     measure_fc = 0;
     write_stream = 0;
-    $display("%0.3f ns paired writes behind short fabric TLPs, %0d Acks at most %.1f core cycles after the pins (limit 42 plus ACK_TIMER, 7 to 9), %0d UpdateFCs at most %.1f (limit %.0f)",
-             $realtime, ack_latency_count, ack_latency_peak, fc_latency_count, fc_latency_peak, fc_latency_limit);
+    $display("%0.3f ns paired writes behind three-word fabric TLPs, %0d Acks at most %.1f core cycles after the pins (limit %.0f at ACK_TIMER 8), %0d UpdateFCs at most %.1f (limit %.0f)",
+             $realtime, ack_latency_count, ack_latency_peak, ack_latency_limit, fc_latency_count, fc_latency_peak,
+             fc_latency_limit);
     if (ack_latency_count != sent || fc_latency_count != sent)
       error($sformatf("paired writes: %0d Acks and %0d UpdateFCs timed for %0d partner writes", ack_latency_count,
                       fc_latency_count, sent));
@@ -1714,7 +1714,7 @@ module pcie_port_tb;
     wait_active(6000.0);
     acks_behind_stream(1, 6);
     acks_behind_stream(0, 8);
-    acks_at_tails(8);
+    acks_at_tails(24);
     check_credit_returned();
   endtask
 
