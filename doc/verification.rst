@@ -151,9 +151,9 @@ Bench runs
        link (3DW header and 10 or 11 payload DWs), so no last word has a free DW pair. Meanwhile the
        partner sends a one-DW write every 150 core cycles, six with CTRL[0] at 1, then with CTRL[0]
        written to 0 until a whole interval of 370 blocks has passed under the stream. Then the
-       fabric's writes are 11 or 12 DWs on the link (6 or 7 payload DWs), so every last word has DW
-       pairs 2 and 3 free, and the partner sends its one-DW writes in pairs 6 core cycles apart with
-       150 cycles between pairs, eight pairs each at ACK_TIMER 7, 8 and 9. The timer holds the second
+       fabric's writes are 19 or 20 DWs on the link (14 or 15 payload DWs, three words), so every
+       last word has DW pairs 2 and 3 free, and the partner sends its one-DW writes in 24 pairs 6
+       core cycles apart with 150 cycles between pairs, at ACK_TIMER 8. The timer holds the second
        Ack of a pair until about when the first write's UpdateFC takes a DLLP slot, so the two wait
        in both slots as a last word passes
      - after 2 us only two reads wait at ``fab_tx`` and nothing else waits anywhere;
@@ -166,7 +166,8 @@ Bench runs
        returns its credit within 62 (our share of the credit loop), with every write timed; after
        the CTRL write the partner expects 370 data blocks between SKP sets, after at most two
        intervals that still have 37. With the paired writes each of the 48 Acks reaches the pins
-       within 42 core cycles plus ACK_TIMER, and each UpdateFC within 62. An Ack lost from the
+       within 51 core cycles (the idle path's 40, the three words of a fabric TLP and the ACK_TIMER
+       of 8), and each UpdateFC within 62. An Ack lost from the
        second slot is covered only by the next pair's Ack, at least 150 cycles later
    * - ``test=link``
      - Recovery in mid-traffic; link down and up; six bad sync headers on lane 3; then a Recovery
@@ -325,7 +326,7 @@ Results
      - ``test=skew`` at both offsets, 40c8189
    * - bench runs
      - 12 of 12 pass
-     - all, 812a927
+     - all, 682bb0f
    * - coverage
      - lines 98.9 %, branches 98.0 % (90 required)
      - ``signoff`` coverage, 3086169
@@ -347,6 +348,9 @@ slots full at such a word three times (UpdateFC and Ack), where no Ack was timed
 covered the lost one. The paired writes of
 ``test=credit`` catch it at 812a927, and the one survivor left is the ``rx_queue`` mutant under
 Known weaknesses.
+At 682bb0f the phase has three-word fabric TLPs and ACK_TIMER 8, and the same mutant, made by
+hand in a scratch copy, fails ``test=credit`` with 14 Ack latency errors (7 before). Sign-off's
+mutant draw was not rerun at 682bb0f.
 
 The mutant draw before the DW 7 change (fa606a0) left 28 of 30 and 18 of 20 caught. The change
 itself added one survivor, the epoch step in ``rx_dll``, which the stale duplicate of ``test=replay``
@@ -391,12 +395,51 @@ Known weaknesses
   Repeated on that machine, ``test=link`` took 5.3 to 7.2 s, and 5.0 to 5.6 s without the hold.
   The paired writes of ``test=credit`` add 4.0 us (26.9 us in all) and about 0.3 s, from six runs
   each with and without them (medians 2.05 and 1.74 s). The sign-off bench at c392cde took 41.0 s,
-  and with the paired writes 36.3 s, so the load of the machine outweighs the change.
+  and with the paired writes 36.3 s, so the load of the machine outweighs the change. With
+  three-word fabric TLPs at ACK_TIMER 8 (682bb0f) the run is 26.7 us, and six alternating runs
+  each gave medians of 1.36 s against 1.50 s before, within the noise. The sign-off bench at
+  682bb0f took 39.7 s, on a machine running other work.
 * The paired writes of ``test=credit`` fill both DLLP slots at a last word only because a write's
-  UpdateFC follows its Ack by about 8 core cycles, which ACK_TIMER 7 to 9 brackets. A change of
-  more than a cycle in that spacing would leave the phase passing without the case. On the RTL of
-  c392cde, 7 of the 24 pairs produce it (6 at ACK_TIMER 8, one at 9), as counted once with a
-  display in a scratch copy of ``tx_dll``. The bench itself cannot see the case.
+  UpdateFC follows its Ack by about 8 core cycles, which ACK_TIMER 8 matches. A change of a cycle
+  in that spacing would leave the phase passing with few or none of the cases. On the RTL of
+  682bb0f, 14 of the 24 pairs produce it, as counted with a display in a scratch copy of
+  ``tx_dll``. The bench itself cannot see the case. The same count over 32 pairs at each single
+  ACK_TIMER value, with the three-word fabric TLPs, chose the value:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - ACK_TIMER
+       - 4
+       - 5
+       - 6
+       - 7
+       - 8
+       - 9
+       - 10
+       - 11
+       - 12
+       - 13
+       - 14
+       - 15
+       - 16
+     * - pairs with the case, of 32
+       - 1
+       - 2
+       - 2
+       - 1
+       - 18
+       - 6
+       - 2
+       - 0
+       - 7
+       - 9
+       - 2
+       - 0
+       - 4
+
+  With two-word fabric TLPs and ACK_TIMER 7 to 9, only 7 of 24 pairs had it. The earlier phases
+  of ``test=credit`` also fill both slots at such a word three times, where no Ack is timed.
 * The checkers inside the design are not part of sign-off's bench, so gatesim, mutants and coverage
   do not use them, and CI does not run them. A change that breaks the 24-cycle bound shows only in
   ``make bench-inside``, ``make ppm-skew`` or ``make signoff``. Their build takes the clock gate model
