@@ -419,6 +419,12 @@ the bench's own.
   values, since they have no reset of their own. Gate-level runs from random starts showed a
   ``fab_rx`` beat and one or two ``ltssm_retrain`` pulses in the first two core_clk edges. The
   fabric and the LTSSM controller must ignore the port's outputs until that first release.
+* Transmit throughput falls when DLLPs are frequent. Each turn that a waiting DLLP takes ahead of a
+  TLP start costs a word. In a testbench probe at 39f67fc, with the partner sending 256-byte writes
+  at line rate (so an UpdateFC follows almost every credit release), fabric writes of 16 DWs on the
+  link filled 73.8% of the link words against 89.5% with no partner traffic, while receive stayed
+  at 231 Gb/s. Writes of 64 DWs reach only about 77% of the link words even with no partner
+  traffic, for a reason not yet found. The specification states no transmit throughput.
 * Our DL can reach DL_Active on the partner's InitFC2 before it has sent an InitFC2 of its own. A
   partner that waits for one then moves on only at our first UpdateFC (after a credit return, or
   the 2,048-cycle refresh).
