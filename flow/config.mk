@@ -151,9 +151,11 @@ export DETAIL_ROUTE_ITERATIONS = 1
 # new wires, so both margins are 10 ps. Sign-off's shift-mode hold misses (route_11: -4.2 ps at FF) are
 # the same paths as func's (the same -4.18 ps at u_rx_queue's SRAM write data), so func's repair covers them.
 # Hold: route_14's repair ended at +10.0 ps at FF before the new wires and sign-off read -6.3 ps on the
-# routed result, 16.3 ps less, so the hold margin is 25 ps.
+# routed result, 16.3 ps less. At 25 ps, route_15's repair found 23,724 endpoints inside the margin,
+# inserted 4,940 hold buffers (+7.4% area) and legalization then failed (DPL-0036), so the margin is
+# 15 ps.
 export ECO_SETUP_MARGIN_PS = 10
-export ECO_HOLD_MARGIN_PS = 25
+export ECO_HOLD_MARGIN_PS = 15
 # Slew and load margins of the ECO's repair on extracted parasitics, in percent, against sign-off's own
 # extraction of the same wires
 export ECO_SLEW_MARGIN = 5
