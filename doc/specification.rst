@@ -724,7 +724,11 @@ There are 18 Gray buses: two per lane and two for the transmit FIFO. Each may sh
 bit-to-bit skew and at most 500 ps delay to the first synchronizer flop, at SS and FF. A pointer
 changes at most once per source cycle (0.941 ns). A skew below that interval less setup keeps any
 sample one code step away from a valid code, and 150 ps leaves about 0.79 ns. The 500 ps delay bound
-keeps the crossing within the 4-cycle row of the Ack/Nak budget. A FIFO word is written one source
+keeps the crossing within the 4-cycle row of the Ack/Nak budget. Sign-off holds each bit to the
+500 ps, which a weak driver on a long wire meets while its bus still misses the skew, so the flow's
+repair stages bound each bit at 200 ps as well (``flow/gray_bound.sdc``). No bit arrives before its
+flop's clock-to-output time, so the spread stays inside the skew limit less the launch clock spread.
+A FIFO word is written one source
 cycle before its pointer moves and read two or more destination cycles later, so bounding its path by
 one core period is safe.
 

@@ -1,0 +1,79 @@
+Fifteenth pass: the DLLP turn and the held link down, with a bound on the Gray bits
+===================================================================================
+
+Why the pass
+------------
+
+Two faults needed RTL changes, and a third turned up on the way. They were made together and laid
+out once (RTL of commit 39f67fc):
+
+- ``tx_dll`` started a TLP whether or not a DLLP waited, so behind back-to-back TLPs whose last words
+  had no free DW pair an Ack waited for the gap before the next EDS, up to 1,519 core cycles in the
+  new ``test=credit`` phase. Each TLP start now owes the DLLPs a turn, taken as a one-cycle hold of the
+  next start, and UpdateFCs take a slot only when both are free.
+- After a link down the DL waited in DL_Init1 without InitFC1 for as long as the fabric stalled.
+  ``ltssm_link_down`` now holds the link in Detect until the committed TLPs have left through
+  ``fab_rx``, so DL_Init1 starts with the queues empty.
+- ``tx_lanes`` sent the words that ``tx_dll`` still offered into the rest of the data block after
+  ``ltssm_l0`` fell, with gaps where the FIFO had no room. The first RTL change shifted the link's
+  start by a cycle and ``test=reset_rx`` and ``test=replay`` then failed on "unknown token" at the
+  partner. Those words are now IDL.
+
+The flow changed in three places, each aimed at one of ``route_14``'s misses:
+
+- ``flow/gray_bound.sdc`` bounds every Gray bit at 200 ps in the flow's repair stages, against the
+  500 ps of ``constraints/func.sdc``, so that repair sizes the INVx1 drivers of the write pointers;
+- the ECO estimates parasitics from the placement before its second slew and load repair, which saw
+  none on the hold repair's new nets in ``route_14``;
+- the ECO's hold margin is 25 ps (was 10), since ``route_14``'s repair ended at +10.0 ps at FF and
+  sign-off read -6.3 ps.
+
+Two restarts came first. At placement of the first RTL (c98ac7d with c179659), setup at SS missed by
+28.3 ps on ``u_tx_dll/grant[6:3]``: the ACK_TIMER compare in ``rx_dll`` reached the grant through the
+take and the new both-slots-free test. The room count now uses the grant flop (eeb825e), and the flow
+was started again. It was stopped once more during synthesis when the DLLP turn became a one-cycle
+gap and the link-down hold came to cover ``vc_arbiter``'s registers (39f67fc), both found by the new
+bench tests.
+
+The pass is the flow of commit 39f67fc in a worktree of its own, ``make final gds spef`` from an
+empty build folder, with the bench work beside its first hour.
+
+Stage times (``make stage-times``)::
+
+    stage                   minutes    peak GB
+    1_synth                     5.9        0.7
+    2_1 .. 2_6 floorplan        3.3        2.0
+    3_1 .. 3_3 placement        9.9        1.8
+    4_1_scan                    2.0        1.5
+    4_2_cts                     7.9        3.0
+    4_3_cts_repair             18.7        3.4
+    5_1_global_route           25.3        5.6
+
+Size and timing before routing
+------------------------------
+
+Synthesis gives 137,212 cells (24,900 um2), against 136,088 for the RTL of ``route_14``. At placement
+with ideal clocks setup misses by 53.8 ps at SS on the read enable of ``u_rx_queue``'s bank 1 header
+macro, from ``u_vc_arbiter/skid_valid`` (``route_14``: met). After the tree and its repair on
+placement parasitics core_clk setup is +27.3 ps at SS (``route_14``: +44.0) and hold +9.8 ps at FF.
+At global route, with no overflow, setup is +13.8 ps at SS (``route_14``: +12.8) and hold +14.4 ps at
+FF, and core_clk arrives at 264.5 / 290.1 / 326.3 ps (min, mean, max) at SS (``route_14``: 259.0 /
+286.9 / 318.3). No Gray bit misses the flow's 200 ps bound at global route.
+
+The ECO stage, first attempt
+----------------------------
+
+The first ECO ran at a hold margin of 25 ps. From its log and ``5_3_eco.txt``::
+
+    before (routed parasitics of the one-iteration route, 52,964 markers):
+             core_clk setup slow +18.7 ps   hold fast +0.1 ps
+    repair_design: 5 slew misses, 1 buffer, 4 cells resized
+    repair_timing -setup: no setup violations found
+    repair_timing -hold: 23,724 endpoints with hold violations, 4,940 hold buffers, +7.4% area;
+             RSZ-0064, unable to repair all within the margin (worst +5.0 ps)
+    estimate_parasitics -placement; repair_design: 5 slew misses, 5 buffers, 5 cells resized
+    legalization of the new and resized cells: DPL-0036, detailed placement failed
+
+The 25 ps margin took in most of the design's FF hold paths, and with every old cell locked there was
+no room for the buffers. The margin is 15 ps in the second attempt (b8c3fae), and the stage was run
+again from the routed database of ``5_2_route``.
