@@ -48,6 +48,9 @@ Stage times (``make stage-times``)::
     4_2_cts                     7.9        3.0
     4_3_cts_repair             18.7        3.4
     5_1_global_route           25.3        5.6
+    5_2_route                  27.5       46.6   (one iteration, 52,964 markers)
+    5_3_eco                   108.7       46.7   (second attempt: repair, then ten routing iterations, 89.8 min)
+    6_final                     2.8        2.3
 
 Size and timing before routing
 ------------------------------
@@ -77,3 +80,35 @@ The first ECO ran at a hold margin of 25 ps. From its log and ``5_3_eco.txt``::
 The 25 ps margin took in most of the design's FF hold paths, and with every old cell locked there was
 no room for the buffers. The margin is 15 ps in the second attempt (b8c3fae), and the stage was run
 again from the routed database of ``5_2_route``.
+
+The ECO stage, second attempt
+-----------------------------
+
+At 15 ps, from its log and ``5_3_eco.txt``::
+
+    repair_timing -hold: 1,651 endpoints, 1,658 hold buffers, +0.6% area; RSZ-0064 (worst +5.0 ps)
+    estimate_parasitics -placement; repair_design: 2 slew misses, 2 buffers, 2 cells resized
+    1,668 new, moved or resized cells; wires of 1,658 touched nets destroyed, 150,355 more destroyed
+    and routed again from their guides
+
+The table after the repair is on placement estimates for every net, so it is not comparable with the
+routed figures (setup +4.4 ps at SS, hold -26.0 ps at FF on 333 endpoints there). The design holds
+7,313 hold buffers after the stage (``route_14``: 5,392).
+
+The detailed route from the guides, 12 threads, with swap up to 19 GB::
+
+    iteration 0 (ALL)         53,085 markers
+    iteration 1 (ALL)         10,829
+    iteration 2 (ALL)         10,117
+    iteration 3 (DRC)            723
+    iterations 4 to 9            286, 121, 78, 72, 68, 46
+    detailed route 89.8 min, 47.8 GB peak in the router's count
+
+The 46 markers left are 20 metal spacing, 9 Rect Only, 7 shorts, 7 end-of-line keep-outs, 2 cut
+spacing and 1 end-of-line spacing. They gather at clock trunk nets: ``clknet_trunk_1_1`` (12) beside
+``u_rx_link/u_framer`` cells at about (111.4, 82.2) um, ``clknet_trunk_gate_feed_2`` and
+``clknet_trunk_gate_2_24`` (7 each) beside ``u_tx_lanes`` at about (215.5, 52.3), and 7 on VDD. The
+shorts are between signal nets there and between a signal net and a trunk net. ``route_14`` ended
+with 6 markers after the same ten iterations, from 536 at the fourth. The main difference in this
+stage is the 1,658 hold buffers against 222; where they landed was not read. There was no time in this
+pass for a second route.

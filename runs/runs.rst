@@ -449,6 +449,17 @@ so every timing figure here is an estimate. Records of the runs are beside this 
      - 6 after ten iterations of the ECO's route (52,717, 10,515, 9,295, 536, 79, 26, 21, 21, 6, 6)
      - 136,088 after synthesis; 149,044 standard cells (``make checks``)
      - 24,791 after synthesis
+   * - :doc:`route_15`
+     - 39f67fc
+     - whole flow from an empty build folder with the DLLP turn, the held link down and idle words after ``ltssm_l0`` falls; the Gray bits' flow bound; ECO hold margin 15 ps after a failed first ECO at 25; full ``signoff run``
+     - SIGNOFF_SETUP; +13.8 at global route
+     - SIGNOFF_TNS
+     - SIGNOFF_OTHER
+     - SIGNOFF_HOLD
+     - 0
+     - 46 after ten iterations of the ECO's route (53,085, 10,829, 10,117, 723, 286, 121, 78, 72, 68, 46), 7 of them shorts
+     - 137,212 after synthesis; CELLS_CHECKS
+     - 24,900 after synthesis
 
 Stage times
 -----------
@@ -468,6 +479,7 @@ before ``route_5`` did not record them.
      - ``route_11`` (from ``route_9``'s tree database)
      - ``route_13`` (new machine, empty build folder)
      - ``route_14`` (new machine, empty build folder, bench runs beside its first hour)
+     - ``route_15`` (empty build folder, bench work beside it)
    * - floorplan, macros, pins, scan swap, regions, grid
      - 5.2 min, 2.0 GB
      - 4.8 min, 2.0 GB
@@ -477,6 +489,7 @@ before ``route_5`` did not record them.
      - ``route_9``'s, not run again
      - 2.2 min, 2.0 GB (synthesis 3.9 min before)
      - 3.5 min, 2.0 GB (synthesis 6.1 min before)
+     - 3.3 min, 2.0 GB (synthesis 5.9 min before)
    * - global placement, resizing, detailed placement
      - 12.5 min, 1.7 GB
      - 21.9 min, 1.7 GB
@@ -486,6 +499,7 @@ before ``route_5`` did not record them.
      - ``route_9``'s, not run again
      - 6.2 min, 1.8 GB
      - 10.0 min, 1.7 GB
+     - 9.9 min, 1.8 GB
    * - scan chains
      - 4.3 min, 1.4 GB
      - 3.8 min, 1.4 GB
@@ -495,6 +509,7 @@ before ``route_5`` did not record them.
      - ``route_9``'s, not run again
      - 1.4 min, 1.5 GB
      - 2.1 min, 1.5 GB
+     - 2.0 min, 1.5 GB
    * - clock tree
      - 12.1 min, 2.9 GB
      - 11.9 min, 2.8 GB (trunk)
@@ -504,6 +519,7 @@ before ``route_5`` did not record them.
      - ``route_9``'s, not run again
      - 5.1 min, 2.9 GB (trunk)
      - 7.7 min, 2.8 GB (trunk)
+     - 7.9 min, 3.0 GB (trunk)
    * - repair after the tree
      - 53.3 min, 3.0 GB
      - 22.5 min, 2.9 GB
@@ -513,6 +529,7 @@ before ``route_5`` did not record them.
      - 16.3 min, 3.4 GB (constant nets tied; 35/30% margins)
      - 12.9 min, 3.4 GB
      - 21.2 min, 3.4 GB
+     - 18.7 min, 3.4 GB
    * - global route with pin access
      - 21.7 min, 5.1 GB
      - 23.8 min, 5.1 GB
@@ -522,6 +539,7 @@ before ``route_5`` did not record them.
      - 28.6 min, 5.3 GB (slew, load, setup and hold repair; 1,871 hold buffers in 18 min)
      - 19.7 min, 5.7 GB (slew, load, setup and hold repair)
      - 24.2 min, 5.6 GB (slew, load, setup and hold repair)
+     - 25.3 min, 5.6 GB (slew, load, setup and hold repair)
    * - detailed route, two iterations
      - 107.0 min, 44.6 GB
      - running at landing
@@ -531,6 +549,7 @@ before ``route_5`` did not record them.
      - 60.0 min, 46.7 GB (three iterations; swap in use)
      - 19.8 min, 46.7 GB (one iteration); ECO stage 86.9 min, 46.7 GB (repair, then ten routing iterations, 72.7 min; swap up to 20 GB)
      - 24.5 min, 46.7 GB (one iteration); ECO stage 92.2 min, 46.7 GB (repair, then ten routing iterations, 76.4 min)
+     - 27.5 min, 46.6 GB (one iteration); ECO stage 108.7 min, 46.7 GB (second attempt: repair, then ten routing iterations, 89.8 min; swap up to 19 GB)
    * - final database
      - 5.2 min, 2.1 GB
      - not reached
@@ -540,3 +559,4 @@ before ``route_5`` did not record them.
      - 2.2 min, 2.1 GB
      - 2.2 min, 2.3 GB
      - 2.4 min, 2.3 GB
+     - 2.8 min, 2.3 GB

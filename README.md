@@ -11,7 +11,7 @@ scrambled and handed to the PHY on `tx_clk`. The specification is in [doc/](doc/
 
 ![Design after detailed routing](runs/layout_route.png)
 
-The design after detailed routing (run `route_14`, commit c8f072b, flow and RTL; fill, taps and wires
+The design after detailed routing (run `route_15`, RTL of 39f67fc, flow of b8c3fae; fill, taps and wires
 not drawn), cells coloured by module as the legend gives: receive
 macros in the north-west, replay macros in the north-east, eight lane slices in lane order along the
 south edge. Written by `make picture` (`scripts/layout_picture.py`) from the final database.
@@ -21,10 +21,10 @@ south edge. Written by `make picture` (`scripts/layout_picture.py`) from the fin
 Figures name the run and the commit they come from. Timing and power rest on the typical-only macro
 views, so every timing, power and IR figure is an estimate. The design is flat, so its sign-off
 timing is flat timing: one netlist, one set of parasitics, no block models. The figures below come
-from `route_14` ([runs/route_14.rst](runs/route_14.rst)): `make signoff JOBS=10` from an empty build
-folder on c8f072b (flow and RTL; the sign-off step at c76758d, which changed only the bench, unit
-tests and documents), the full `signoff run --record` (runs/signoff.csv) with the views and own checks
-beside it. Rows not touched by layout keep their own runs.
+from `route_15` ([runs/route_15.rst](runs/route_15.rst)): the flow from an empty build folder with the
+RTL of 39f67fc and the flow of b8c3fae, then `make signoff JOBS=13` at b8c3fae (the full `signoff run
+--record`, runs/signoff.csv, with the views and own checks beside it). Rows not touched by layout keep
+their own runs.
 
 | target | required | measured | run, commit |
 |---|---|---|---|
@@ -33,22 +33,24 @@ beside it. Rows not touched by layout keep their own runs.
 | timing in `shift` | met | setup and hold met at every corner (hold +2.7 ps at FF; `route_13`: -2.9 ps) | route_14 sign-off |
 | slew and load | at most 320 ps on data pins; Liberty's load limits | 613 ps at SS on 9 pins and 26.25 fF against 23.04, at two hold delay cells of the ECO's hold repair on write-data nets of `u_rx_queue` pair 0 (the repair after the hold repair saw no parasitics on their nets); everything else met | route_14 sign-off |
 | receive throughput (workload run) | at least 230 Gb/s | 238.3 Gb/s | bench, c76758d (route_14 sign-off) |
-| lane pins to Ack/Nak decision | at most 24 core cycles | 23.23 cycles at most (mean 19.20, 7,172 TLPs) at -5,300 ppm and 23.06 (mean 19.23, 7,166 TLPs) at +5,300 ppm, from the first lane to carry a bit of a TLP's last DW to the decision in `rx_dll`, taken by a checker bound inside the design outside sign-off ([doc/ppm_skew.rst](doc/ppm_skew.rst)); 31.6 cycles to the Ack DLLP at the pins, against 40 | test=skew at +-5300 ppm, `make ppm-skew`, 40c8189 |
-| skew run: 5,300 ppm and 5 ns of lane skew | every TLP delivered | passes at +5,300 ppm (30.6 us simulated, 7,166 TLPs received and 5,952 sent) and -5,300 ppm (100.7 us, 7,172 and 5,877, the partner's elastic buffer within 224 to 320 of 512 bits for 100.4 us); no error, Nak or replay | test=skew, 40c8189 |
-| cells | about 50,000 (estimate); sign-off ceiling 150,000 after synthesis | 136,088 after synthesis | synthesis of c8f072b |
+| lane pins to Ack/Nak decision | at most 24 core cycles | 23.27 cycles at most (mean 19.30, 6,911 TLPs) at -5,300 ppm and 23.22 (mean 19.22, 6,939 TLPs) at +5,300 ppm, from the first lane to carry a bit of a TLP's last DW to the decision in `rx_dll`, taken by a checker bound inside the design outside sign-off ([doc/ppm_skew.rst](doc/ppm_skew.rst)); 36.6 cycles to the Ack DLLP at the pins, against 40 | test=skew at +-5300 ppm, `make ppm-skew`, 39f67fc |
+| Ack behind back-to-back transmitted TLPs | behind the TLP in transmission: 40 core cycles plus its words (and the ACK_TIMER spacing) | 32.0 cycles at most, for 48 partner writes behind 11- to 20-DW fabric writes at CTRL[0] 1 and 0 (limits 42 to 51); UpdateFCs at most 39.4 (limit 62) | test=credit, 682bb0f |
+| InitFC1 repeat in DL_Init1 | at most 34 us (PCI Express Base Specification, flow control initialization) | at most 45.7 ns in every run, also after a 40 us fabric stall across a link down (`ltssm_link_down` holds the link in Detect until the stored TLPs have left) | every bench run, test=link, 682bb0f |
+| skew run: 5,300 ppm and 5 ns of lane skew | every TLP delivered | passes at +5,300 ppm (30.6 us simulated, 6,939 TLPs received and 5,576 sent) and -5,300 ppm (100.7 us, 6,911 and 5,488); no error, Nak or replay | test=skew, 39f67fc |
+| cells | about 50,000 (estimate); sign-off ceiling 150,000 after synthesis | 137,212 after synthesis | synthesis of 39f67fc (route_15) |
 | SRAMs | 14 | 2 x 256x128, 4 x 128x64, 8 x 64x64 | |
-| elastic FIFO depth | 8 to 16, at least 14 for 5 ns of skew | 16; peak fill 12 rows in the skew runs | test=skew, `make ppm-skew`, 40c8189 |
+| elastic FIFO depth | 8 to 16, at least 14 for 5 ns of skew | 16; peak fill 12 rows in the skew runs | test=skew, `make ppm-skew`, 39f67fc |
 | die area | at most 47,600 um2 | 306.18 x 155.25 um = 47,534 um2, the 301.86 x 150.93 um core fixed at the RTL freeze (54.1% starting utilization on 7d5bf42) | route_6 floorplan (e4b9f4e) |
-| SLVT share | at most 35% | 23.7% of standard cells (35,370 of 149,044) | route_14, `make checks` |
-| lane slice density | at most 70% | 44.7 to 45.4% per slice | route_14, `make checks` |
-| core_clk insertion delay | at most 350 ps | routed, with the trunk: 304.5 ps mean and 355.2 ps largest at SS (missed by 5.2 ps; `route_13`: 372.8), 257.2 ps largest at FF | route_14, `make checks` |
-| skew per domain | at most 80 ps | core_clk 79.6 ps at SS and 64.6 ps at FF; rx_clk 19.1 to 21.1, tx_clk 31.4, apb_clk 17.6 at SS | route_14, `make checks` |
-| Gray bus skew and delay at SS and FF | at most 150 ps and 500 ps | 18 buses on routed parasitics; at SS worst skew 208.7 ps on lane 0's write pointer (missed: every write pointer at 171.5 to 208.7 ps, whose Gray flops' INVx1 inverters drive 10 to 14 fF of wire to the synchronizers; read pointers 84.9 to 117.7 ps) and delay 339.5 ps; at FF 106.1 and 171.1 ps; `make checks` (`scripts/gray_buses.tcl`) | route_14, `make checks` |
+| SLVT share | at most 35% | 24.1% of standard cells (36,621 of 151,917) | route_15, `make checks` |
+| lane slice density | at most 70% | 45.1 to 46.0% per slice | route_15, `make checks` |
+| core_clk insertion delay | at most 350 ps | routed, with the trunk: 311.3 ps mean and 352.9 ps largest at SS (missed by 2.9 ps; `route_14`: 355.2), 259.5 ps largest at FF | route_15, `make checks` |
+| skew per domain | at most 80 ps | core_clk 71.2 ps at SS and 56.6 ps at FF; rx_clk 20.9 to 26.6, tx_clk 24.2, apb_clk 10.7 at SS | route_15, `make checks` |
+| Gray bus skew and delay at SS and FF | at most 150 ps and 500 ps | 18 buses on routed parasitics; worst skew 98.8 ps and delay 148.7 ps at SS, 61.6 and 80.7 ps at FF (`route_14`: 208.7 ps at SS on lane 0's write pointer, `route_13`: 151.3); `make checks` (`scripts/gray_buses.tcl`) | route_15, `make checks` |
 | static IR drop | at most 3% per rail | VDD 2.46% (17.2 mV), VSS 2.44% (17.1 mV), fed where the chip's grid lands on our M9 straps (doc/specification.rst, Power feed points); macros at their stated power; `route_13`: 2.18% and 2.24% | route_14 sign-off power and ir |
 | line and branch coverage | at least 90% each | passes (98.9% of lines, 98.0% of branches) | route_14 sign-off coverage; 3086169 |
 | mutants caught | 26 of 30 and 14 of 20 | passes: 29 of 30 and 19 of 20 in route_14's run; 30 of 30 and 19 of 20 at 3086169, whose bench catches the survivor | route_14 sign-off mutants; `make bench-mutants` at 3086169 |
-| no control output unknown after reset | none | none of 22 control bits unknown over 398 samples on the final netlist (`make reset-x`) | route_14 |
-| scan shift through every chain | every bit as expected | all 32 chains as expected on the final netlist, 27,113 scan flops, 33,623 bits checked (`make scan-shift`) | route_14 |
+| no control output unknown after reset | none | none of 22 control bits unknown over 398 samples on the final netlist (`make reset-x`) | route_15 |
+| scan shift through every chain | every bit as expected | all 32 chains as expected on the final netlist, 27,115 scan flops, 33,621 bits checked (`make scan-shift`) | route_15 |
 
 ## Status
 
@@ -144,7 +146,7 @@ passed. The last landing's CI took 20.9 minutes (1,251 s); the aim is 20.
 
 Detailed routing holds 46 to 48 GB at 12 threads (`route_9`, `route_13`) and peaks at 46.8 GB at 8 threads
 (`ROUTE_THREADS=8`, `route_10`): on a machine of 48 GB add swap (32 GB served, 40 GB on `route_13`) before `make route`.
-On `route_14` the flow from an empty build folder took 3 h 14 min (bench runs beside its first hour) and the full `signoff run` 2 h 12 min beside the views. On `route_13` the flow from an empty build folder to the final database took 2 h 40 min (routing stage
+On `route_15` the flow from an empty build folder took 3 h 32 min of stage time (4 h 28 min of wall time with the failed first ECO), and the full `signoff run` SIGNOFF_TIME beside the views. On `route_14` the flow from an empty build folder took 3 h 14 min (bench runs beside its first hour) and the full `signoff run` 2 h 12 min beside the views. On `route_13` the flow from an empty build folder to the final database took 2 h 40 min (routing stage
 19.8 min, ECO stage 86.9 min) and the full `signoff run` 2 h 8 min beside the views, 4 h 48 min in all.
 The flow to the routed database took 1 h 50 min on `route_9` (8 threads a stage, 12 for routing),
 synthesis included, and GDS, parasitics and the final stage about 6 minutes more. The full `signoff
