@@ -112,3 +112,49 @@ shorts are between signal nets there and between a signal net and a trunk net. `
 with 6 markers after the same ten iterations, from 536 at the fourth. The main difference in this
 stage is the 1,658 hold buffers against 222; where they landed was not read. There was no time in this
 pass for a second route.
+
+Sign-off on the final database
+------------------------------
+
+The full ``signoff run --record`` of ``make signoff JOBS=13`` at b8c3fae on this database,
+beside the views and own checks. At the time of this record the groups routing, clocks, macros, sdc,
+constrained, exceptions, goals and record had not finished; every group that had is given here.
+
+- setup: +13.3 ps at SS in ``func`` (``route_14``: +13.5), +143.6 ps at TT, +197.3 at FF; ``shift``
+  met everywhere.
+- hold: +33.8 ps at SS, +17.7 at TT and +7.0 at FF in ``func`` (``route_14``: -6.3 ps at FF on 13
+  endpoints, ``route_13``: -5.2 on 10), and +7.0 ps at FF in ``shift``. The pending row for hold at FF
+  no longer has anything under it and goes after the run.
+- electrical: slew and load pass (``route_14``: 613 ps and 26.25 fF at two hold delay cells), so
+  their two pending rows go as well.
+- lvs: 6 shorts, the router's short markers above (``route_14``: clean). drc: M4.AUX.3 2 and M4.W.3 2
+  at (215.6, 52.5) um beside ``clknet_trunk_gate_feed_2``, and M4.S.1 2 at (229.45, 59.65), in the
+  100 sampled windows.
+- mutants: 30 of 30 and 19 of 20; the one survivor is the known one in ``rx_queue``.
+- ir: VDD 2.71% (19.0 mV), VSS 1.83% (12.8 mV) (``route_14``: 2.46% and 2.44%); power passes.
+- Passing: lock, size, structure, design, bench, coverage, equiv, mutants, placement, gatesim, rtl,
+  power, crossings, grid, parasitics, corners, ir.
+
+Own checks
+----------
+
+From ``make checks`` beside the run:
+
+- Gray buses: worst bit-to-bit skew 98.8 ps and delay 148.7 ps at SS, 61.6 and 80.7 ps at FF, all 18
+  buses within the limits of 150 and 500 ps (``route_14``: 208.7 ps at SS, ``route_13``: 151.3). The
+  flow's 200 ps bound did what ``route_14``'s record expected of it.
+- core_clk insertion at SS: mean 311.3 ps, largest 352.9 ps (limit 350; ``route_14``: 355.2), skew
+  71.2 ps; at FF largest 259.5 ps, skew 56.6 ps. The other domains' skew is 10.7 to 26.6 ps.
+- SLVT share 24.1%, slices 45.1 to 46.0%; reset-x and scan shift (27,115 flops, 33,621 bits) pass.
+
+What it decided
+---------------
+
+- Both targets that the last layout had made worse are met: every Gray bus is within 150 ps at both
+  corners, and hold is met at every corner in both modes. The two hold delay cells over the slew and
+  load limits are gone with the ECO's estimated parasitics.
+- The cost is in routing. The ECO's 1,658 hold buffers at a 15 ps margin left 46 router markers with
+  7 shorts, where ``route_14``'s 222 left 6 markers, and LVS now fails on 6 shorts. Next: route the
+  nets at the markers again on the final database, or a hold margin between 10 and 15 ps, with the
+  trunk rule's M4 width for the trunk joints.
+- Setup at SS stays at +13 ps and core_clk insertion misses by 2.9 ps.

@@ -452,13 +452,13 @@ so every timing figure here is an estimate. Records of the runs are beside this 
    * - :doc:`route_15`
      - 39f67fc
      - whole flow from an empty build folder with the DLLP turn, the held link down and idle words after ``ltssm_l0`` falls; the Gray bits' flow bound; ECO hold margin 15 ps after a failed first ECO at 25; full ``signoff run``
-     - SIGNOFF_SETUP; +13.8 at global route
-     - SIGNOFF_TNS
-     - SIGNOFF_OTHER
-     - SIGNOFF_HOLD
+     - +13.3 at sign-off SS; +13.8 at global route
+     - 0 at sign-off SS
+     - met at sign-off
+     - met: +7.0 ps at FF in func and shift
      - 0
      - 46 after ten iterations of the ECO's route (53,085, 10,829, 10,117, 723, 286, 121, 78, 72, 68, 46), 7 of them shorts
-     - 137,212 after synthesis; CELLS_CHECKS
+     - 137,212 after synthesis; 151,917 standard cells (``make checks``)
      - 24,900 after synthesis
 
 Stage times

@@ -28,11 +28,11 @@ their own runs.
 
 | target | required | measured | run, commit |
 |---|---|---|---|
-| setup in `func` at SS | WNS 0 at sign-off | +13.5 ps at SS (met); +151.6 ps at TT, +206.7 at FF; `route_13`: +5.4 ps | route_14 sign-off (c8f072b) |
-| hold in `func` | met | -6.3 ps at FF on 13 endpoints (u_tx_ingress `in_data[52]` to `g_beat[4].row_data[54]`); met at SS (+17.8 ps) and TT (+7.6); `route_13`: -5.2 ps on 10 | route_14 sign-off |
-| timing in `shift` | met | setup and hold met at every corner (hold +2.7 ps at FF; `route_13`: -2.9 ps) | route_14 sign-off |
-| slew and load | at most 320 ps on data pins; Liberty's load limits | 613 ps at SS on 9 pins and 26.25 fF against 23.04, at two hold delay cells of the ECO's hold repair on write-data nets of `u_rx_queue` pair 0 (the repair after the hold repair saw no parasitics on their nets); everything else met | route_14 sign-off |
-| receive throughput (workload run) | at least 230 Gb/s | 238.3 Gb/s | bench, c76758d (route_14 sign-off) |
+| setup in `func` at SS | WNS 0 at sign-off | +13.3 ps at SS (met); +143.6 ps at TT, +197.3 at FF; `route_14`: +13.5 ps | route_15 sign-off |
+| hold in `func` | met | met at every corner: +7.0 ps at FF, +17.7 at TT, +33.8 at SS (`route_14`: -6.3 ps at FF on 13 endpoints, `route_13`: -5.2 on 10) | route_15 sign-off |
+| timing in `shift` | met | setup and hold met at every corner (hold +7.0 ps at FF) | route_15 sign-off |
+| slew and load | at most 320 ps on data pins; Liberty's load limits | met (`route_14`: 613 ps and 26.25 fF at two hold delay cells of the ECO) | route_15 sign-off |
+| receive throughput (workload run) | at least 230 Gb/s | 238.3 Gb/s | bench, route_15 sign-off (b8c3fae) |
 | lane pins to Ack/Nak decision | at most 24 core cycles | 23.27 cycles at most (mean 19.30, 6,911 TLPs) at -5,300 ppm and 23.22 (mean 19.22, 6,939 TLPs) at +5,300 ppm, from the first lane to carry a bit of a TLP's last DW to the decision in `rx_dll`, taken by a checker bound inside the design outside sign-off ([doc/ppm_skew.rst](doc/ppm_skew.rst)); 36.6 cycles to the Ack DLLP at the pins, against 40 | test=skew at +-5300 ppm, `make ppm-skew`, 39f67fc |
 | Ack behind back-to-back transmitted TLPs | behind the TLP in transmission: 40 core cycles plus its words (and the ACK_TIMER spacing) | 32.0 cycles at most, for 48 partner writes behind 11- to 20-DW fabric writes at CTRL[0] 1 and 0 (limits 42 to 51); UpdateFCs at most 39.4 (limit 62) | test=credit, 682bb0f |
 | InitFC1 repeat in DL_Init1 | at most 34 us (PCI Express Base Specification, flow control initialization) | at most 45.7 ns in every run, also after a 40 us fabric stall across a link down (`ltssm_link_down` holds the link in Detect until the stored TLPs have left) | every bench run, test=link, 682bb0f |
@@ -46,72 +46,69 @@ their own runs.
 | core_clk insertion delay | at most 350 ps | routed, with the trunk: 311.3 ps mean and 352.9 ps largest at SS (missed by 2.9 ps; `route_14`: 355.2), 259.5 ps largest at FF | route_15, `make checks` |
 | skew per domain | at most 80 ps | core_clk 71.2 ps at SS and 56.6 ps at FF; rx_clk 20.9 to 26.6, tx_clk 24.2, apb_clk 10.7 at SS | route_15, `make checks` |
 | Gray bus skew and delay at SS and FF | at most 150 ps and 500 ps | 18 buses on routed parasitics; worst skew 98.8 ps and delay 148.7 ps at SS, 61.6 and 80.7 ps at FF (`route_14`: 208.7 ps at SS on lane 0's write pointer, `route_13`: 151.3); `make checks` (`scripts/gray_buses.tcl`) | route_15, `make checks` |
-| static IR drop | at most 3% per rail | VDD 2.46% (17.2 mV), VSS 2.44% (17.1 mV), fed where the chip's grid lands on our M9 straps (doc/specification.rst, Power feed points); macros at their stated power; `route_13`: 2.18% and 2.24% | route_14 sign-off power and ir |
+| static IR drop | at most 3% per rail | VDD 2.71% (19.0 mV), VSS 1.83% (12.8 mV), fed where the chip's grid lands on our M9 straps (doc/specification.rst, Power feed points); macros at their stated power; `route_14`: 2.46% and 2.44% | route_15 sign-off power and ir |
 | line and branch coverage | at least 90% each | passes (98.9% of lines, 98.0% of branches) | route_14 sign-off coverage; 3086169 |
-| mutants caught | 26 of 30 and 14 of 20 | passes: 29 of 30 and 19 of 20 in route_14's run; 30 of 30 and 19 of 20 at 3086169, whose bench catches the survivor | route_14 sign-off mutants; `make bench-mutants` at 3086169 |
+| mutants caught | 26 of 30 and 14 of 20 | passes: 30 of 30 and 19 of 20 in route_15's run (the survivor is the known one in `rx_queue`) | route_15 sign-off mutants |
 | no control output unknown after reset | none | none of 22 control bits unknown over 398 samples on the final netlist (`make reset-x`) | route_15 |
 | scan shift through every chain | every bit as expected | all 32 chains as expected on the final netlist, 27,115 scan flops, 33,621 bits checked (`make scan-shift`) | route_15 |
 
 ## Status
 
-The design is not signed off. The last full `signoff run` is `route_14`'s
-([runs/route_14.rst](runs/route_14.rst)): `make signoff JOBS=10` from an empty build folder on
-c8f072b, the flow to the final database 3 h 14 min and the sign-off run beside the views after it.
-Its verdict is SIGNOFF FAIL: 23 groups pass; slack and clocks fail only because two pending rows
-no longer fail (hold in `shift`, clock-pin slew: both now met; the rows are removed at the commit
-after the run) and on hold at FF in `func`; routing, drc and electrical are open. `make checks` fails
-on core_clk insertion and the Gray write-pointer skew. Every miss is in [signoff/pending](signoff/pending) with its figure and cause. Release
-1.0 is not marked: `make release` has not run, and with checks open it could not pass.
+The design is not signed off. The last full `signoff run` is `route_15`'s
+([runs/route_15.rst](runs/route_15.rst)): `make signoff JOBS=13` on the flow of 39f67fc (ECO margin
+of b8c3fae), the flow from an empty build folder and the sign-off run beside the views after it.
+At the time of writing the run had finished every group except routing, clocks, macros, sdc,
+constrained, exceptions, goals and record. Of those that finished, drc is open and lvs fails on the
+router's shorts, slack and electrical fail only because three pending rows no longer have anything
+under them (hold at FF in `func`, slew and load; the rows are removed at the commit after the run),
+and every other group passes. `make checks` fails only on core_clk insertion. Every miss is in
+[signoff/pending](signoff/pending) with its figure and cause. Release 1.0 is not marked: `make
+release` has not run, and with checks open it could not pass.
 
-`route_14` lays out the RTL with six faults mended, each with a test in the project's own bench that
-failed before the mend (the commit messages of 9945593 to 5b5bcaf give each failing output):
+`route_15` lays out the RTL with three faults mended, each with a test in the project's own bench
+that failed before the mend (the commit messages of ac5d49a to 39f67fc and of the bench commits that
+follow give each failing output):
 
-- the lane scrambler and descrambler now use the Galois form of the PCI Express Base Specification
-  (Physical Layer Logical Block, section on data scrambling), checked against literal scrambled bytes
-  from the lane seeds in every bench run and in the lane unit bench;
-- the credit gate reserves min(16, advertised) data credits per sop for P and Cpl, so a partner with
-  a 128-byte Max_Payload_Size gets posted writes and completions (`test=credit`);
-- after a link down the DL sends no InitFC1 until the TLPs committed before it have left through
-  `fab_rx` and the queues have their new layout, so nothing acknowledged is lost (`test=link`);
-- every error counter counts every event, up to four bad DLLPs and two of each TLP event in a cycle
-  (`test=dup`, the tl unit bench);
-- the core reset indication enters apb_clk from a core_clk flop of its own, which `make unit` checks
-  for every synchronizer (`tests/unit/sync`, with its bad input);
-- the lane FIFO overflow check is in the bound checker, where it can fail (`make bench-inside`,
-  `make bench-cases`, the lane unit bench).
+- a DLLP that waits in a slot gets a turn before the next TLP start, new or replayed, so a due Ack
+  leaves behind the TLP in transmission: behind back-to-back fabric writes whose last words have no
+  free DW pair, Acks now reach the pins at most 32.0 core cycles after the partner's TLP, where they
+  took up to 1,519 before (`test=credit`);
+- after a link down, `ltssm_link_down` holds the link in Detect until every TLP committed before it
+  has left through `fab_rx`, so DL_Init1 starts with empty queues and InitFC1 follows within 46 ns,
+  also after a 40 us fabric stall (`test=link`, and the InitFC1 repeat check in every run);
+- after `ltssm_l0` falls, the rest of the data block is IDL words, where `tx_lanes` used to send the
+  words that `tx_dll` still offered with gaps (`test=reset_rx` and `test=replay` failed on the
+  partner's token check once the link's start moved by a cycle).
 
-No ECO script or metal patch was needed: the layout is a new run from the RTL. The flow changed in
-one place, a slew and load repair after the ECO's hold repair (92aa18b), which ran without parasitics
-on the new nets and repaired nothing.
+The flow changed in three places: a 200 ps bound on each Gray bit in the flow's repair stages
+(`flow/gray_bound.sdc`), estimated parasitics before the ECO's second slew and load repair, and an
+ECO hold margin of 15 ps. A first ECO at 25 ps inserted 4,940 hold buffers and failed legalization.
+No ECO script or metal patch outside the flow was needed: the layout is a new run from the RTL.
 
-Passing in `route_14`'s run: lock, size, structure, design, bench (25 items), equiv, coverage,
-placement, crossings, grid, mutants, gatesim (24 of 24), rtl, power (181.8 mW), macros, ir,
-parasitics, corners, lvs, exceptions, constrained, sdc and goals. Setup is met in both modes at every corner (+13.5 ps at
-SS), hold in `shift` everywhere, clock-pin slew (the framer leaf's row is removed), LVS, and IR drop
-(2.46%). Also passing: the SLVT share, slice density, core_clk skew (79.6 ps), the scan-hold proof,
-reset-x, scan shift, the bench runs with checkers inside the design, and every bad-input case of the
-own checks. The views were built and read back beside the run.
+Passing in `route_15`'s run so far: lock, size, structure, design, bench (25 items), coverage, equiv,
+mutants (30 of 30 and 19 of 20), placement, gatesim (24 of 24), rtl, power, crossings, grid,
+parasitics, corners and ir. Setup and hold are met in both modes at every corner (+13.3 ps setup at
+SS, +7.0 ps hold at FF), and slew and load everywhere. Also passing: every Gray bus (98.8 ps worst
+skew at SS), the SLVT share, slice density, core_clk skew (71.2 ps), reset-x, scan shift and the
+scan-hold proof.
 
 Open, in the order that closure takes them:
-- Routing and DRC: 6 Rect Only markers on M4 at two clock trunk joints (DRC M4.AUX.3 and M4.W.3),
-  the same kind as `route_13`'s nine at other joints, where the trunk rule draws the M4 between a V3
-  and a V4 0.12 um wide. Next: the trunk rule with M4 at its default width, weighed against
-  insertion.
-- Electrical: two hold delay cells of the ECO's hold repair on write-data nets of `u_rx_queue` pair 0
-  (613 ps, 26.25 fF). Next: estimated parasitics for the hold repair's new nets before the second slew
-  and load repair.
-- Hold at FF in `func`: -6.3 ps on 13 endpoints.
-- Gray write-pointer skew at SS: 208.7 ps (150), from INVx1 drivers on 10 to 14 fF wires that no
-  constraint makes the flow repair. Next: a flow-only bound on the Gray bits' data path.
-- core_clk insertion 355.2 ps largest at SS (350), down from 372.8.
+- Routing, DRC and LVS: 46 router markers after the ECO's route (7 of them shorts) at clock trunk
+  nets beside `u_rx_link/u_framer` and `u_tx_lanes`, 6 shorts in LVS, and DRC M4.AUX.3 2, M4.W.3 2
+  and M4.S.1 2 in the sampled windows. `route_14` left 6 markers and was LVS-clean; this ECO inserted
+  1,658 hold buffers against its 222. Next: route the nets at the markers again on the final
+  database, a hold margin between 10 and 15 ps, and the trunk rule with M4 at its default width.
+- core_clk insertion 352.9 ps largest at SS (350), down from 355.2.
 - Detailed routing holds 46.7 GB at 12 threads: the 48 GB machine needs swap (40 GB was added by hand).
 - Known weaknesses are listed in [doc/integration.rst](doc/integration.rst) and
-  [doc/verification.rst](doc/verification.rst). Among them, found by a testbench probe in this round:
-  DLLPs can wait up to one SKP interval behind back-to-back transmitted TLPs whose last words have no
-  free DW pair (153 core cycles of Ack latency in the probe, against 37 with mixed sizes).
+  [doc/verification.rst](doc/verification.rst). Among them: each DLLP turn costs the transmitter a
+  word, so with the partner sending at line rate 16-DW fabric writes filled 73.8% of the link words
+  in a testbench probe (89.5% without partner traffic), and 64-DW writes reach only about 77% for a
+  reason not yet found.
 
-CI: the last landing's CI took 1,251 s (20.9 minutes), over the aim of 20; this round's bench runs
-are longer, so the next one will be too.
+CI: the last landing's CI took 1,194 s (19.9 minutes), against the aim of 20; this round's bench
+phases add a few seconds of CPU time, and the sign-off bench's twelve runs are close to their 40 s
+budget on a loaded machine.
 
 ## Using it
 
@@ -146,7 +143,7 @@ passed. The last landing's CI took 20.9 minutes (1,251 s); the aim is 20.
 
 Detailed routing holds 46 to 48 GB at 12 threads (`route_9`, `route_13`) and peaks at 46.8 GB at 8 threads
 (`ROUTE_THREADS=8`, `route_10`): on a machine of 48 GB add swap (32 GB served, 40 GB on `route_13`) before `make route`.
-On `route_15` the flow from an empty build folder took 3 h 32 min of stage time (4 h 28 min of wall time with the failed first ECO), and the full `signoff run` SIGNOFF_TIME beside the views. On `route_14` the flow from an empty build folder took 3 h 14 min (bench runs beside its first hour) and the full `signoff run` 2 h 12 min beside the views. On `route_13` the flow from an empty build folder to the final database took 2 h 40 min (routing stage
+On `route_15` the flow from an empty build folder took 3 h 32 min of stage time (4 h 28 min of wall time with the failed first ECO), and the full `signoff run` beside the views ran for over 6,200 s, IR drop of VSS alone 54 minutes of it. On `route_14` the flow from an empty build folder took 3 h 14 min (bench runs beside its first hour) and the full `signoff run` 2 h 12 min beside the views. On `route_13` the flow from an empty build folder to the final database took 2 h 40 min (routing stage
 19.8 min, ECO stage 86.9 min) and the full `signoff run` 2 h 8 min beside the views, 4 h 48 min in all.
 The flow to the routed database took 1 h 50 min on `route_9` (8 threads a stage, 12 for routing),
 synthesis included, and GDS, parasitics and the final stage about 6 minutes more. The full `signoff
