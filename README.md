@@ -47,7 +47,7 @@ their own runs.
 | skew per domain | at most 80 ps | core_clk 71.2 ps at SS and 56.6 ps at FF; rx_clk 20.9 to 26.6, tx_clk 24.2, apb_clk 10.7 at SS | route_15, `make checks` |
 | Gray bus skew and delay at SS and FF | at most 150 ps and 500 ps | 18 buses on routed parasitics; worst skew 98.8 ps and delay 148.7 ps at SS, 61.6 and 80.7 ps at FF (`route_14`: 208.7 ps at SS on lane 0's write pointer, `route_13`: 151.3); `make checks` (`scripts/gray_buses.tcl`) | route_15, `make checks` |
 | static IR drop | at most 3% per rail | VDD 2.71% (19.0 mV), VSS 1.83% (12.8 mV), fed where the chip's grid lands on our M9 straps (doc/specification.rst, Power feed points); macros at their stated power; `route_14`: 2.46% and 2.44% | route_15 sign-off power and ir |
-| line and branch coverage | at least 90% each | passes (98.9% of lines, 98.0% of branches) | route_14 sign-off coverage; 3086169 |
+| line and branch coverage | at least 90% each | passes in route_15's run (figures of route_14's run: 98.9% of lines, 98.0% of branches) | route_15 sign-off coverage |
 | mutants caught | 26 of 30 and 14 of 20 | passes: 30 of 30 and 19 of 20 in route_15's run (the survivor is the known one in `rx_queue`) | route_15 sign-off mutants |
 | no control output unknown after reset | none | none of 22 control bits unknown over 398 samples on the final netlist (`make reset-x`) | route_15 |
 | scan shift through every chain | every bit as expected | all 32 chains as expected on the final netlist, 27,115 scan flops, 33,621 bits checked (`make scan-shift`) | route_15 |
@@ -60,7 +60,7 @@ of b8c3fae), the flow from an empty build folder and the sign-off run beside the
 At the time of writing the run had finished every group except routing, clocks, macros, sdc,
 constrained, exceptions, goals and record. Of those that finished, drc is open and lvs fails on the
 router's shorts, slack and electrical fail only because three pending rows no longer have anything
-under them (hold at FF in `func`, slew and load; the rows are removed at the commit after the run),
+under them (hold at FF in `func`, slew and load; those rows are now removed),
 and every other group passes. `make checks` fails only on core_clk insertion. Every miss is in
 [signoff/pending](signoff/pending) with its figure and cause. Release 1.0 is not marked: `make
 release` has not run, and with checks open it could not pass.
