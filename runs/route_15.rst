@@ -117,8 +117,8 @@ Sign-off on the final database
 ------------------------------
 
 The full ``signoff run --record`` of ``make signoff JOBS=13`` at b8c3fae on this database,
-beside the views and own checks. At the time of this record the groups routing, clocks, macros, sdc,
-constrained, exceptions, goals and record had not finished; every group that had is given here.
+beside the views and own checks. At the time of this record (8,017 s in) the groups routing, goals and record had not finished; every
+group that had is given here.
 
 - setup: +13.3 ps at SS in ``func`` (``route_14``: +13.5), +143.6 ps at TT, +197.3 at FF; ``shift``
   met everywhere.
@@ -133,7 +133,8 @@ constrained, exceptions, goals and record had not finished; every group that had
 - mutants: 30 of 30 and 19 of 20; the one survivor is the known one in ``rx_queue``.
 - ir: VDD 2.71% (19.0 mV), VSS 1.83% (12.8 mV) (``route_14``: 2.46% and 2.44%); power passes.
 - Passing: lock, size, structure, design, bench, coverage, equiv, mutants, placement, gatesim, rtl,
-  power, crossings, grid, parasitics, corners, ir.
+  power, crossings, grid, parasitics, corners, ir, macros, constrained, clocks (70 of 70), exceptions,
+  sdc.
 
 Own checks
 ----------

@@ -57,8 +57,8 @@ their own runs.
 The design is not signed off. The last full `signoff run` is `route_15`'s
 ([runs/route_15.rst](runs/route_15.rst)): `make signoff JOBS=13` on the flow of 39f67fc (ECO margin
 of b8c3fae), the flow from an empty build folder and the sign-off run beside the views after it.
-At the time of writing the run had finished every group except routing, clocks, macros, sdc,
-constrained, exceptions, goals and record. Of those that finished, drc is open and lvs fails on the
+At the time of writing the run had finished every group except routing, goals and record, after
+8,017 s. Of those that finished, drc is open and lvs fails on the
 router's shorts, slack and electrical fail only because three pending rows no longer have anything
 under them (hold at FF in `func`, slew and load; those rows are now removed),
 and every other group passes. `make checks` fails only on core_clk insertion. Every miss is in
@@ -87,7 +87,8 @@ No ECO script or metal patch outside the flow was needed: the layout is a new ru
 
 Passing in `route_15`'s run so far: lock, size, structure, design, bench (25 items), coverage, equiv,
 mutants (30 of 30 and 19 of 20), placement, gatesim (24 of 24), rtl, power, crossings, grid,
-parasitics, corners and ir. Setup and hold are met in both modes at every corner (+13.3 ps setup at
+parasitics, corners, ir, macros, constrained, clocks (70 of 70, clock-pin slew included), exceptions
+and sdc. Setup and hold are met in both modes at every corner (+13.3 ps setup at
 SS, +7.0 ps hold at FF), and slew and load everywhere. Also passing: every Gray bus (98.8 ps worst
 skew at SS), the SLVT share, slice density, core_clk skew (71.2 ps), reset-x, scan shift and the
 scan-hold proof.
@@ -143,7 +144,7 @@ passed. The last landing's CI took 20.9 minutes (1,251 s); the aim is 20.
 
 Detailed routing holds 46 to 48 GB at 12 threads (`route_9`, `route_13`) and peaks at 46.8 GB at 8 threads
 (`ROUTE_THREADS=8`, `route_10`): on a machine of 48 GB add swap (32 GB served, 40 GB on `route_13`) before `make route`.
-On `route_15` the flow from an empty build folder took 3 h 32 min of stage time (4 h 28 min of wall time with the failed first ECO), and the full `signoff run` beside the views ran for over 6,200 s, IR drop of VSS alone 54 minutes of it. On `route_14` the flow from an empty build folder took 3 h 14 min (bench runs beside its first hour) and the full `signoff run` 2 h 12 min beside the views. On `route_13` the flow from an empty build folder to the final database took 2 h 40 min (routing stage
+On `route_15` the flow from an empty build folder took 3 h 32 min of stage time (4 h 28 min of wall time with the failed first ECO), and the full `signoff run` at `-j 13` beside the views had run 8,017 s (IR drop of VSS alone 54 minutes) with routing, goals and record still going. On `route_14` the flow from an empty build folder took 3 h 14 min (bench runs beside its first hour) and the full `signoff run` 2 h 12 min beside the views. On `route_13` the flow from an empty build folder to the final database took 2 h 40 min (routing stage
 19.8 min, ECO stage 86.9 min) and the full `signoff run` 2 h 8 min beside the views, 4 h 48 min in all.
 The flow to the routed database took 1 h 50 min on `route_9` (8 threads a stage, 12 for routing),
 synthesis included, and GDS, parasitics and the final stage about 6 minutes more. The full `signoff
