@@ -23,8 +23,8 @@ views, so every timing, power and IR figure is an estimate. The design is flat, 
 timing is flat timing: one netlist, one set of parasitics, no block models. The figures below come
 from `route_15` ([runs/route_15.rst](runs/route_15.rst)): the flow from an empty build folder with the
 RTL of 39f67fc and the flow of b8c3fae, then `make signoff JOBS=13` at b8c3fae (the full `signoff run
---record`, runs/signoff.csv, with the views and own checks beside it). Rows not touched by layout keep
-their own runs.
+--record` with the views and own checks beside it; it had not yet finished and recorded, so
+runs/signoff.csv still holds `route_14`'s figures). Rows not touched by layout keep their own runs.
 
 | target | required | measured | run, commit |
 |---|---|---|---|
