@@ -160,12 +160,18 @@ export ECO_HOLD_MARGIN_PS = 15
 # extraction of the same wires
 export ECO_SLEW_MARGIN = 5
 export ECO_CAP_MARGIN  = 5
+# Rounds of that repair on the guides of the nets routed again (flow/eco.tcl); route_16's misses were
+# on seven nets, so a round or two is expected
+export ECO_GUIDE_ROUNDS = 3
 # Clock leaves whose register sinks see more than this slew at the slow corner get a sibling buffer
 # (flow/clock_leaves.tcl). Sign-off's limit is 60 ps at TT; route_11's slowest pins read 6 to 12% more at SS.
 export ECO_CLOCK_SLEW_PS = 60
 # Cells this close to a new leaf buffer may move in the ECO's legalization, in x and y, so that the
-# buffer stands beside its sinks (flow/eco.tcl); 2 um is 37 sites and 7 rows each way
-export ECO_SPLIT_ROOM_UM = 2.0
+# buffer stands beside its sinks (flow/eco.tcl). 1 um is 18 sites and 3 rows each way. At 2 um the
+# legalization moved 306 cells more than route_16's, most in u_tx_ingress, and the incremental global
+# route of their nets ended with an overflow of 831 and guides of 500 to 900 um on nets of 10 to 100 um
+# half perimeter (runs/route_17.rst); a trial at 2 um had put every new buffer within 0.6 um of its spot.
+export ECO_SPLIT_ROOM_UM = 1.0
 # Clock trunk buffers on a rail's stub, beyond the last via stack before a row end, move to within this
 # distance of that stack (flow/rail_stubs.tcl): a quarter of the 10.8 um strap pitch of each net, where
 # a cell inside the core is at most 5.4 um from a stack on each side

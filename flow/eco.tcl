@@ -2,8 +2,9 @@
 # One round: extraction of the routed wires, the Gray source flops joined onto one leaf, constant nets
 # tied, clock leaves with slow edges split, slew, load, setup and hold repair, slew and load again,
 # legalization of the new and resized cells only, incremental global routing of the nets whose pins
-# moved or changed, then every signal wire destroyed (the global-route guides kept) and the design
-# routed in detail again from those guides, with access points computed anew.
+# moved or changed, slew and load repaired again on those guides, then every signal wire destroyed (the
+# global-route guides kept) and the design routed in detail again from those guides, with access
+# points computed anew.
 #
 # Why every wire: an incremental detailed route, which keeps the nets that still have their wires, ran
 # on route_11's database to 7.2 million markers at the end of its first iteration, with 33,006 nets in
@@ -140,6 +141,110 @@ puts $summary "\n$changed new, moved or resized cells; wires of $destroyed touch
 
 global_route -end_incremental -allow_congestion -verbose \
   -congestion_report_file $::env(REPORTS_DIR)/5_3_congestion.rpt
+
+# Slew and load once more, on the new guides. The repair above saw the new nets on placement estimates
+# at the places that it chose, but legalization moved new cells up to 29 um, and the incremental route
+# detoured among full gcells: in route_16, u_tx_fifo/net11500 spans 77 um of half perimeter, got 260 um
+# of guides and 181 um of wire, and had 399 ps of slew at SS at sign-off, where its placement estimate
+# had 15 fF of wire against 33 fF extracted. Estimated from the guides, the same database shows 16 of
+# sign-off's 20 slew misses and no other. repair_design cannot work from these estimates: some nets'
+# guides loaded from the database miss a pin (EST-0026), and it stops there (RSZ-0074). Those wires are
+# long and resistive (181 um of M2 and M3 is about 7 kohm), so a stronger driver does little: a trial
+# that gave net11500 a BUFx12f still missed. Each net with a miss on the guides gets a BUFx6f halfway
+# between its driver and the centre of its loads, which drives all the loads. What changed is legalized
+# and routed again incrementally, up to ECO_GUIDE_ROUNDS rounds, until the guides show no miss.
+# The nets of the pins in a report of report_check_types -violators
+proc guide_miss_nets {report} {
+  set nets {}
+  set channel [open $report]
+  foreach line [split [read $channel] \n] {
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin_name]} continue
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} { error "eco: pin $pin_name of $report not found" }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne ""} { dict set nets [get_full_name $net] $net }
+  }
+  close $channel
+  return $nets
+}
+
+for {set round 1} {1} {incr round} {
+  estimate_parasitics -global_routing
+  set slew_misses [sta::max_slew_violation_count]
+  set cap_misses [sta::max_capacitance_violation_count]
+  puts "eco: guide round $round, $slew_misses slew and $cap_misses load misses on the guides"
+  puts $summary "\nGuide round $round: $slew_misses slew and $cap_misses load misses on global-route estimates"
+  if {$slew_misses == 0 && $cap_misses == 0} break
+  set miss_report $::env(REPORTS_DIR)/5_3_guide_misses_$round.txt
+  report_check_types -max_slew -max_capacitance -violators -digits 1 > $miss_report
+  if {$round > $::env(ECO_GUIDE_ROUNDS)} {
+    puts "eco: misses left on the guides after $::env(ECO_GUIDE_ROUNDS) rounds (5_3_guide_misses_$round.txt)"
+    break
+  }
+  set miss_nets [guide_miss_nets $miss_report]
+  if {[dict size $miss_nets] == 0} { error "eco: $slew_misses slew and $cap_misses load misses, but no net read from $miss_report" }
+  set round_before {}
+  foreach inst [$block getInsts] {
+    dict set round_before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  }
+  global_route -start_incremental
+  dict for {name net} $miss_nets {
+    set driver [lindex [get_pins -quiet -of_objects $net -filter "direction == output"] 0]
+    if {$driver eq ""} { puts "eco: $name has no driver pin, left"; continue }
+    set driver_inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    lassign [$driver_inst getLocation] driver_x driver_y
+    set load_x 0.0
+    set load_y 0.0
+    set loads 0
+    foreach term [[sta::sta_to_db_net $net] getITerms] {
+      if {[$term isOutputSignal]} continue
+      lassign [[$term getInst] getLocation] x y
+      set load_x [expr {$load_x + $x}]
+      set load_y [expr {$load_y + $y}]
+      incr loads
+    }
+    if {$loads == 0} { puts "eco: $name has no load, left"; continue }
+    set x [expr {($driver_x + $load_x / $loads) / 2.0 / $dbu}]
+    set y [expr {($driver_y + $load_y / $loads) / 2.0 / $dbu}]
+    set buffer_name guide_buf_[incr ::guide_buffers]
+    insert_buffer -buffer_cell BUFx6f_ASAP7_75t_R -net $net -location [list $x $y] -buffer_name $buffer_name
+    puts [format "eco: %s: %s between its driver %s (%s) and its %d loads, at (%.1f, %.1f) um" $name $buffer_name \
+            [$driver_inst getName] [[$driver_inst getMaster] getName] $loads $x $y]
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $round_before $name] && [$inst getPlacementStatus] eq "PLACED"
+        && [dict get $round_before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  join_lane_slices $block
+  legalize
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  check_placement
+  set round_changed 0
+  set round_nets {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $round_before $name] && [dict get $round_before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+    incr round_changed
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} { dict set round_nets [$net getName] $net }
+    }
+  }
+  dict for {name net} $round_nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  puts "eco: guide round $round, [dict size $miss_nets] nets, $round_changed new, moved or resized cells on [dict size $round_nets] nets"
+  puts $summary "[dict size $miss_nets] nets mended; $round_changed new, moved or resized cells on [dict size $round_nets] nets, routed again"
+  global_route -end_incremental -allow_congestion -verbose
+}
+puts $summary "\nSlack on global-route estimates, before the detailed route"
+report_clock_checks $summary
 
 # Every other signal wire too; the guides of every net stay in the database
 set rerouted 0
