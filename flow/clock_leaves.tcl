@@ -120,8 +120,57 @@ proc split_slow_clock_leaves {block limit_ps} {
             $name [$cell getName] [llength $sinks] $worst [llength $moving] [$buffer getName] \
             [expr {double($cx) / $dbu}] [expr {double($cy) / $dbu}]]
     lappend changed [$parent getName] $name $new_name
+    dict set ::split_leaf_of [$buffer getName] $name
   }
   if {$examined == 0} { error "split_slow_clock_leaves: no clock leaf found" }
   puts "split_slow_clock_leaves: $examined leaves examined, $split split at $limit_ps ps"
   return [lsort -unique $changed]
+}
+
+# New leaf buffers are legalized at once, with every other cell locked, so that the timing repair sees
+# them where they stand. A split whose buffer found a site more than max_shift_um from the centroid of
+# its sinks is undone, the sinks going back to their old leaf: among locked cells route_16's
+# clkbuf_split_7 landed 20 um from its sinks, and hold at FF then missed by 99 ps on such leaves.
+# Returns the names of the splits undone.
+proc legalize_split_buffers {block max_shift_um} {
+  set dbu [$block getDbUnitsPerMicron]
+  set spots {}
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $::split_leaf_of [$inst getName]]} {
+      dict set spots [$inst getName] [$inst getLocation]
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  if {[dict size $spots] == 0} { return {} }
+  join_lane_slices $block
+  legalize
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  set undone {}
+  dict for {name spot} $spots {
+    set buffer [$block findInst $name]
+    lassign $spot x0 y0
+    lassign [$buffer getLocation] x y
+    set shift [expr {(abs($x - $x0) + abs($y - $y0)) / double($dbu)}]
+    if {$shift <= $max_shift_um} {
+      puts [format "legalize_split_buffers: %s %.2f um from its sinks' centroid" $name $shift]
+      continue
+    }
+    set leaf [$block findNet [dict get $::split_leaf_of $name]]
+    set new_net [[$buffer findITerm Y] getNet]
+    foreach term [$new_net getITerms] {
+      if {[$term getInst] eq $buffer} continue
+      $term disconnect
+      $term connect $leaf
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $new_net
+    dict unset ::split_leaf_of $name
+    lappend undone $name
+    puts [format "legalize_split_buffers: %s undone, its site was %.2f um from its sinks' centroid" $name $shift]
+  }
+  puts "legalize_split_buffers: [dict size $spots] new leaf buffers, [llength $undone] undone at $max_shift_um um"
+  return $undone
 }

@@ -166,12 +166,11 @@ export ECO_GUIDE_ROUNDS = 3
 # Clock leaves whose register sinks see more than this slew at the slow corner get a sibling buffer
 # (flow/clock_leaves.tcl). Sign-off's limit is 60 ps at TT; route_11's slowest pins read 6 to 12% more at SS.
 export ECO_CLOCK_SLEW_PS = 60
-# Cells this close to a new leaf buffer may move in the ECO's legalization, in x and y, so that the
-# buffer stands beside its sinks (flow/eco.tcl). 1 um is 18 sites and 3 rows each way. At 2 um the
-# legalization moved 306 cells more than route_16's, most in u_tx_ingress, and the incremental global
-# route of their nets ended with an overflow of 831 and guides of 500 to 900 um on nets of 10 to 100 um
-# half perimeter (runs/route_17.rst); a trial at 2 um had put every new buffer within 0.6 um of its spot.
-export ECO_SPLIT_ROOM_UM = 1.0
+# A new leaf buffer is legalized before the repair with every other cell locked; a split whose buffer
+# lands farther than this from its sinks' centroid is undone (flow/clock_leaves.tcl). Freeing the cells
+# around the buffers instead moved hundreds of cells in u_tx_ingress, whose nets then overflowed the
+# incremental global route: 831 at 2 um of room, 171 at 1 um (runs/route_17.rst, runs/route_18.rst).
+export ECO_SPLIT_SHIFT_UM = 3.0
 # Clock trunk buffers on a rail's stub, beyond the last via stack before a row end, move to within this
 # distance of that stack (flow/rail_stubs.tcl): a quarter of the 10.8 um strap pitch of each net, where
 # a cell inside the core is at most 5.4 um from a stack on each side

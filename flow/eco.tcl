@@ -61,7 +61,10 @@ read_sdc $::env(REPO_DIR)/constraints/func.sdc
 read_sdc $::env(REPO_DIR)/flow/gray_bound.sdc
 # Clock leaves whose sinks see more than ECO_CLOCK_SLEW_PS at the slow corner get a sibling buffer
 # (flow/clock_leaves.tcl); sign-off's limit is 60 ps at TT, missed on two leaves in route_11
+set ::split_leaf_of {}
 set split_clock_nets [split_slow_clock_leaves $block $::env(ECO_CLOCK_SLEW_PS)]
+set split_undone [legalize_split_buffers $block $::env(ECO_SPLIT_SHIFT_UM)]
+puts $summary "\nClock leaves split: [dict size $::split_leaf_of] kept, [llength $split_undone] undone (site over $::env(ECO_SPLIT_SHIFT_UM) um away)"
 # Slew, load and fanout on the routed wires, with a small margin against sign-off's own extraction
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
 repair_timing -setup -skip_pin_swap -repair_tns 100 -setup_margin $::env(ECO_SETUP_MARGIN_PS)
@@ -79,26 +82,17 @@ puts $summary "\nSlack after the repair, before the new wires: placement estimat
 report_clock_checks $summary
 
 # Cells that were there before keep their place; the new and resized ones are legalized around them.
-# Cells within ECO_SPLIT_ROOM_UM of a new leaf buffer may move as well, so that the buffer finds a site
-# beside its sinks: among locked cells route_16's clkbuf_split_7 was legalized 20 um away from them.
-set split_spots {}
-foreach inst [$block getInsts] {
-  if {[string match clkbuf_split_* [$inst getName]]} { lappend split_spots [$inst getLocation] }
-}
-set split_room [expr {round($::env(ECO_SPLIT_ROOM_UM) * $dbu)}]
+# The new leaf buffers were legalized before the repair and stay where they are.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  lassign [$inst getLocation] x y
-  set beside_split 0
-  foreach spot $split_spots {
-    if {abs($x - [lindex $spot 0]) <= $split_room && abs($y - [lindex $spot 1]) <= $split_room} {
-      set beside_split 1
-      break
-    }
+  if {[dict exists $::split_leaf_of $name] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+    continue
   }
   if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED" && $inst ni $stub_moved
-      && !$beside_split && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]} {
+      && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -162,7 +156,13 @@ proc guide_miss_nets {report} {
     set pin [get_pins -quiet $pin_name]
     if {$pin eq ""} { error "eco: pin $pin_name of $report not found" }
     set net [get_nets -quiet -of_objects $pin]
-    if {$net ne ""} { dict set nets [get_full_name $net] $net }
+    if {$net eq ""} continue
+    # Clock nets are left to sign-off's clock checks: a data buffer in a leaf would unbalance the tree
+    if {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
+      dict set ::guide_clock_misses [get_full_name $net] 1
+      continue
+    }
+    dict set nets [get_full_name $net] $net
   }
   close $channel
   return $nets
@@ -181,8 +181,16 @@ for {set round 1} {1} {incr round} {
     puts "eco: misses left on the guides after $::env(ECO_GUIDE_ROUNDS) rounds (5_3_guide_misses_$round.txt)"
     break
   }
+  set ::guide_clock_misses {}
   set miss_nets [guide_miss_nets $miss_report]
-  if {[dict size $miss_nets] == 0} { error "eco: $slew_misses slew and $cap_misses load misses, but no net read from $miss_report" }
+  if {[dict size $::guide_clock_misses] > 0} {
+    puts "eco: guide round $round, clock nets with misses left as they are: [dict keys $::guide_clock_misses]"
+    puts $summary "Clock nets with misses, left: [dict keys $::guide_clock_misses]"
+  }
+  if {[dict size $miss_nets] == 0 && [dict size $::guide_clock_misses] == 0} {
+    error "eco: $slew_misses slew and $cap_misses load misses, but no net read from $miss_report"
+  }
+  if {[dict size $miss_nets] == 0} break
   set round_before {}
   foreach inst [$block getInsts] {
     dict set round_before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
