@@ -471,6 +471,28 @@ so every timing figure here is an estimate. Records of the runs are beside this 
      - 0 after fourteen iterations of the ECO's route (55,443, 12,908, 11,480, 631, 182, 66, 36, 17, 12, 11, 2, 2, 0)
      - 136,902 after synthesis
      - 24,871 after synthesis
+   * - :doc:`route_17`
+     - ae1b515
+     - ECO again on ``route_16``'s routed database: leaves split by 2-means, cells within 2 um of a new leaf buffer free to move; stopped at the start of the ECO's detailed route
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - 831 in the ECO's incremental global route (4,037 nets, 86,914 um)
+     - not reached
+     - as ``route_16``
+     - as ``route_16``
+   * - :doc:`route_18`
+     - ae1b515
+     - as ``route_17`` with 1 um of room and the guide round after the ECO's global route; stopped after that round, which had put data buffers on 12 clock nets
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - 171 in the ECO's incremental global route (3,684 nets, 56,235 um)
+     - not reached
+     - as ``route_16``
+     - as ``route_16``
 
 Stage times
 -----------
