@@ -113,7 +113,7 @@ model` only). `build/` holds every generated file and is never committed.
 | `make place` | synthesis and every physical stage through detailed placement |
 | `make early` | early sign-off on the detailed-placed database |
 | `make scan`, `make cts`, `make groute`, `make route`, `make final` | scan stitching with the `scan_en` and `test_mode` trees, the clock tree with leaf balancing and repair at SS and FF, global routing, detailed routing, and the final database on the ECO stage's database: cells on setup paths within 10 ps at SS swapped to their SL twins on extracted parasitics (`flow/vt_swap.tcl`, no wire moved), then fill, its DEF and netlists; each on the stage before |
-| `make eco` | the ECO round on the routed database, the final stage's input: Gray source flops onto one clock leaf, constant nets tied, clock trunk buffers off the ends of the supply rails, clock leaves with slow edges split, slew, load, setup and hold repair on extracted parasitics (margins 10 ps for setup, 15 ps for hold), slew and load again on placement estimates, then the whole design routed again from its global-route guides (up to 30 router iterations) |
+| `make eco` | the ECO round on the routed database, the final stage's input: Gray source flops onto one clock leaf, constant nets tied, clock trunk buffers off the ends of the supply rails, clock leaves with slow edges split in two clusters (each new leaf buffer legalized at once, and the split undone if it lands over 3 um from its sinks), slew, load, setup and hold repair on extracted parasitics (margins 10 ps for setup, 15 ps for hold), slew and load again on placement estimates, legalization of what changed, then slew and load on the global-route guides of the nets routed again (a buffer halfway along each signal net that misses, up to three rounds), then the whole design routed again from its guides (up to 30 router iterations) |
 | `make gds`, `make spef`, `make views` | the GDS, the SPEF of each corner, and the hand-off views (GDS, LEF, Liberty per corner, netlists, SPEF, SDC for both modes) in build/views |
 | `make checks`, `make reset-x`, `make scan-shift` | the project's own checks on the final database (Gray buses, clock insertion and skew, SLVT share, slice density) and on the scan cells' Liberty functions behind the `shift` exception, the four-state reset simulation and the scan shift simulation; `checks-cases`, `netlist-cases` and `check-views-cases` run their bad inputs |
 | `make signoff` | everything from a clean checkout to GDS and parasitics, then `signoff run` in full with its figures written to runs/signoff.csv, with the views, their read-back and every own check and its bad inputs beside it (hours, outside CI) |
