@@ -493,6 +493,17 @@ so every timing figure here is an estimate. Records of the runs are beside this 
      - not reached
      - as ``route_16``
      - as ``route_16``
+   * - :doc:`route_19`
+     - ae1b515
+     - ECO and final stage again on ``route_16``'s routed database: each new leaf buffer legalized first (9 splits kept, 8 undone at 3 um), guide round on signal nets; ``make signoff`` started after it
+     - +19.1 on the final wires in the flow's own extraction
+     - 0 in the flow's own extraction
+     - see the record
+     - -69.6 ps at FF on 168 endpoints in the flow's own extraction, from parent clock nets that the kept splits lengthened (runs/route_19.rst)
+     - 0 in the ECO's incremental global route (3,342 nets, 21,803 um)
+     - 0 after nine iterations of the ECO's route (55,327, 12,893, 12,016, 1,038, 304, 78, 33, 33, 0)
+     - as ``route_16``
+     - as ``route_16``
 
 Stage times
 -----------
@@ -514,6 +525,7 @@ before ``route_5`` did not record them.
      - ``route_14`` (new machine, empty build folder, bench runs beside its first hour)
      - ``route_15`` (empty build folder, bench work beside it)
      - ``route_16`` (empty build folder)
+     - ``route_19`` (ECO and final stage on ``route_16``'s routed database)
    * - floorplan, macros, pins, scan swap, regions, grid
      - 5.2 min, 2.0 GB
      - 4.8 min, 2.0 GB
@@ -525,6 +537,7 @@ before ``route_5`` did not record them.
      - 3.5 min, 2.0 GB (synthesis 6.1 min before)
      - 3.3 min, 2.0 GB (synthesis 5.9 min before)
      - 3.3 min, 2.0 GB (synthesis 4.6 min before)
+     - as ``route_16``
    * - global placement, resizing, detailed placement
      - 12.5 min, 1.7 GB
      - 21.9 min, 1.7 GB
@@ -536,6 +549,7 @@ before ``route_5`` did not record them.
      - 10.0 min, 1.7 GB
      - 9.9 min, 1.8 GB
      - 9.6 min, 1.7 GB
+     - as ``route_16``
    * - scan chains
      - 4.3 min, 1.4 GB
      - 3.8 min, 1.4 GB
@@ -547,6 +561,7 @@ before ``route_5`` did not record them.
      - 2.1 min, 1.5 GB
      - 2.0 min, 1.5 GB
      - 1.9 min, 1.4 GB
+     - as ``route_16``
    * - clock tree
      - 12.1 min, 2.9 GB
      - 11.9 min, 2.8 GB (trunk)
@@ -558,6 +573,7 @@ before ``route_5`` did not record them.
      - 7.7 min, 2.8 GB (trunk)
      - 7.9 min, 3.0 GB (trunk)
      - 7.7 min, 2.9 GB
+     - as ``route_16``
    * - repair after the tree
      - 53.3 min, 3.0 GB
      - 22.5 min, 2.9 GB
@@ -569,6 +585,7 @@ before ``route_5`` did not record them.
      - 21.2 min, 3.4 GB
      - 18.7 min, 3.4 GB
      - 18.5 min, 3.4 GB
+     - as ``route_16``
    * - global route with pin access
      - 21.7 min, 5.1 GB
      - 23.8 min, 5.1 GB
@@ -580,6 +597,7 @@ before ``route_5`` did not record them.
      - 24.2 min, 5.6 GB (slew, load, setup and hold repair)
      - 25.3 min, 5.6 GB (slew, load, setup and hold repair)
      - 28.5 min, 5.8 GB (slew, load, setup and hold repair)
+     - as ``route_16``
    * - detailed route, two iterations
      - 107.0 min, 44.6 GB
      - running at landing
@@ -591,6 +609,7 @@ before ``route_5`` did not record them.
      - 24.5 min, 46.7 GB (one iteration); ECO stage 92.2 min, 46.7 GB (repair, then ten routing iterations, 76.4 min)
      - 27.5 min, 46.6 GB (one iteration); ECO stage 108.7 min, 46.7 GB (second attempt: repair, then ten routing iterations, 89.8 min; swap up to 19 GB)
      - 25.3 min, 46.7 GB (one iteration); ECO stage 106.0 min, 46.5 GB (repair, then fourteen routing iterations, 87.1 min)
+     - as ``route_16``; ECO stage 96.3 min, 46.7 GB (nine routing iterations)
    * - final database
      - 5.2 min, 2.1 GB
      - not reached
@@ -602,3 +621,4 @@ before ``route_5`` did not record them.
      - 2.4 min, 2.3 GB
      - 2.8 min, 2.3 GB
      - 11.6 min, 4.4 GB (threshold voltage search in a session of its own)
+     - 10.5 min, 4.3 GB
