@@ -11,7 +11,7 @@ scrambled and handed to the PHY on `tx_clk`. The specification is in [doc/](doc/
 
 ![Design after detailed routing](runs/layout_route.png)
 
-The design after detailed routing (run `route_16`, RTL of ae1b515, flow of 6528bec; fill, taps and wires
+The design after detailed routing (run `route_19`, RTL of ae1b515, flow of 1fd630b; fill, taps and wires
 not drawn), cells coloured by module as the legend gives: receive
 macros in the north-west, replay macros in the north-east, eight lane slices in lane order along the
 south edge. Written by `make picture` (`scripts/layout_picture.py`) from the final database.
@@ -21,19 +21,19 @@ south edge. Written by `make picture` (`scripts/layout_picture.py`) from the fin
 Figures name the run and the commit they come from. Timing and power rest on the typical-only macro
 views, so every timing, power and IR figure is an estimate. The design is flat, so its sign-off
 timing is flat timing: one netlist, one set of parasitics, no block models. Layout figures come from
-`route_16` ([runs/route_16.rst](runs/route_16.rst)), the flow from an empty build folder with the RTL
-of ae1b515 and the flow of 6528bec, and its own checks (`make checks` and the rest of `make
-signoff`). Its sign-off run had not finished at the time of writing: the timing, slew, coverage and
-mutant rows come from the groups that had, and the IR row still gives `route_15`'s run, whose layout
-had router shorts. Rows not touched by
-layout keep their own runs.
+`route_19` ([runs/route_19.rst](runs/route_19.rst)): the ECO and final stages of the flow of 1fd630b
+on `route_16`'s routed database (RTL of ae1b515), with the project's own checks. Its sign-off run was
+still going when this was written, so its timing, slew and clock rows give the flow's own timing of
+the final wires (`6_final_slow.spef` at both corners), named as such; the coverage and mutant rows
+come from `route_16`'s sign-off run and the IR row from `route_15`'s. Rows not touched by layout
+keep their own runs.
 
 | target | required | measured | run, commit |
 |---|---|---|---|
-| setup in `func` at SS | WNS 0 at sign-off | +14.3 ps at SS (met); +150.5 ps at TT, +208.7 at FF; `route_15`: +13.3 ps | route_16 sign-off |
-| hold in `func` | met | missed at every corner: -99.2 ps at FF on 195 endpoints, -73.9 at TT on 48, -35.2 at SS on 9, into flops of the clock leaves that the ECO split (`route_15`: met, +7.0 ps at FF) | route_16 sign-off |
-| timing in `shift` | met | setup met at every corner; hold missed, -77.8 ps at FF on 23 endpoints, -56.4 at TT, -22.8 at SS, on the same leaves (`route_15`: met) | route_16 sign-off |
-| slew and load | at most 320 ps on data pins; Liberty's load limits | load met; slew missed, 399 ps at SS on 20 pins at `u_tx_fifo` (`_4788_/A1`, `_4875_/A1`), not yet traced (`route_15`: met) | route_16 sign-off |
+| setup in `func` at SS | WNS 0 at sign-off | +19.1 ps at SS in the flow's own timing, no endpoint below 0 at SS or FF (`route_16` sign-off: +14.3 ps) | route_19, flow's own timing |
+| hold in `func` | met | missed: -69.6 ps at FF on 168 endpoints in the flow's own timing, into `u_tx_ingress`'s beat rows, whose parent clock nets the kept leaf splits lengthened (`route_16` sign-off: -99.2 ps at FF; `route_15`: met) | route_19, flow's own timing |
+| timing in `shift` | met | not yet read on `route_19`; `route_16` sign-off: setup met, hold missed (-77.8 ps at FF on 23 endpoints) on the split leaves | route_16 sign-off |
+| slew and load | at most 320 ps on data pins; Liberty's load limits | load met; slew missed on 5 pins, at most 339.6 ps, on two nets that the ECO's guides did not show (`u_tx_ingress/_11286_`, `net8843`) in the flow's own timing (`route_16` sign-off: 20 pins, 399 ps) | route_19, flow's own timing |
 | receive throughput (workload run) | at least 230 Gb/s | 238.3 Gb/s | bench, route_15 sign-off (b8c3fae) |
 | lane pins to Ack/Nak decision | at most 24 core cycles | 23.27 cycles at most (mean 19.30, 6,911 TLPs) at -5,300 ppm and 23.22 (mean 19.22, 6,939 TLPs) at +5,300 ppm, from the first lane to carry a bit of a TLP's last DW to the decision in `rx_dll`, taken by a checker bound inside the design outside sign-off ([doc/ppm_skew.rst](doc/ppm_skew.rst)); 36.6 cycles to the Ack DLLP at the pins, against 40 | test=skew at +-5300 ppm, `make ppm-skew`, 39f67fc |
 | Ack behind back-to-back transmitted TLPs | behind the TLP in transmission, or one TLP later if `tx_lanes` holds the output at its turn: 40 core cycles plus its words (and the ACK_TIMER spacing) | 32.0 cycles at most, for 48 partner writes behind 11- to 20-DW fabric writes at CTRL[0] 1 and 0 (limits 42 to 51); UpdateFCs at most 39.4 (limit 62) | test=credit, 682bb0f |
@@ -44,49 +44,49 @@ layout keep their own runs.
 | SRAMs | 14 | 2 x 256x128, 4 x 128x64, 8 x 64x64 | |
 | elastic FIFO depth | 8 to 16, at least 14 for 5 ns of skew | 16; peak fill 12 rows in the skew runs | test=skew, `make ppm-skew`, 39f67fc |
 | die area | at most 47,600 um2 | 306.18 x 155.25 um = 47,534 um2, the 301.86 x 150.93 um core fixed at the RTL freeze (54.1% starting utilization on 7d5bf42) | route_6 floorplan (e4b9f4e) |
-| SLVT share | at most 35% | 23.3% of standard cells (35,537 of 152,408) | route_16, `make checks` |
-| lane slice density | at most 70% | 45.2 to 46.2% per slice | route_16, `make checks` |
-| core_clk insertion delay | at most 350 ps | routed, with the trunk: 310.4 ps mean and 462.2 ps largest at SS (missed, on leaves that the ECO split; `route_15`: 352.9), 365.6 ps largest at FF | route_16, `make checks` |
-| skew per domain | at most 80 ps | core_clk 187.1 ps at SS and 169.8 ps at FF (missed; `route_15`: 71.2 and 56.6); rx_clk 23.8 to 27.2, tx_clk 55.1, apb_clk 42.0 at SS | route_16, `make checks` |
-| Gray bus skew and delay at SS and FF | at most 150 ps and 500 ps | 18 buses on routed parasitics; worst skew 90.3 ps and delay 151.0 ps at SS, 55.1 and 79.9 ps at FF (`route_15`: 98.8 ps at SS, `route_14`: 208.7); `make checks` (`scripts/gray_buses.tcl`) | route_16, `make checks` |
+| SLVT share | at most 35% | 23.3% of standard cells (35,529 of 152,356) | route_19, `make checks` |
+| lane slice density | at most 70% | 45.2 to 46.2% per slice | route_19, `make checks` |
+| core_clk insertion delay | at most 350 ps | routed, with the trunk: 309.4 ps mean and 425.4 ps largest at SS (missed; `route_16`: 462.2, `route_15`: 352.9), 325.3 ps largest at FF | route_19, `make checks` |
+| skew per domain | at most 80 ps | core_clk 150.9 ps at SS and 129.5 ps at FF (missed; `route_16`: 187.1 and 169.8, `route_15`: 71.2 and 56.6); rx_clk 24.3 to 27.1, tx_clk 29.5, apb_clk 12.8 at SS | route_19, `make checks` |
+| Gray bus skew and delay at SS and FF | at most 150 ps and 500 ps | 18 buses on routed parasitics; worst skew 89.0 ps and delay 152.7 ps at SS, 55.2 and 80.5 ps at FF (`route_16`: 90.3 ps at SS, `route_14`: 208.7); `make checks` (`scripts/gray_buses.tcl`) | route_19, `make checks` |
 | static IR drop | at most 3% per rail | VDD 2.71% (19.0 mV), VSS 1.83% (12.8 mV), fed where the chip's grid lands on our M9 straps (doc/specification.rst, Power feed points); macros at their stated power; `route_14`: 2.46% and 2.44% | route_15 sign-off power and ir |
-| line and branch coverage | at least 90% each | passes in route_16's run (figures of route_14's run: 98.9% of lines, 98.0% of branches) | route_16 sign-off coverage |
+| line and branch coverage | at least 90% each | passes in route_19's and route_16's runs (figures of route_14's run: 98.9% of lines, 98.0% of branches) | route_19 sign-off coverage |
 | mutants caught | 26 of 30 and 14 of 20 | passes in route_16's run, with the same survivor in `rx_queue` as before (`route_15`: 30 of 30 and 19 of 20) | route_16 sign-off mutants |
-| no control output unknown after reset | none | none of 22 control bits unknown over 398 samples on the final netlist (`make reset-x`) | route_16 |
-| scan shift through every chain | every bit as expected | all 32 chains as expected on the final netlist, 27,121 scan flops, 33,615 bits checked (`make scan-shift`) | route_16 |
+| no control output unknown after reset | none | none of 22 control bits unknown over 398 samples on the final netlist (`make reset-x`) | route_19 |
+| scan shift through every chain | every bit as expected | all 32 chains as expected on the final netlist, 27,121 scan flops, 33,615 bits checked (`make scan-shift`) | route_19 |
 
 ## Status
 
-The design is not signed off. The last layout is `route_16` ([runs/route_16.rst](runs/route_16.rst)):
-the flow from an empty build folder with the RTL of ae1b515 and the flow of 6528bec, then `make
-signoff JOBS=13` at 6528bec. Its full `signoff run --record` had not finished when this was written,
-so runs/signoff.csv still holds `route_14`'s figures, and the groups that had finished are given in
-the run record. Every miss that is known is in [signoff/pending](signoff/pending) with its figure and
-cause. Release 1.0 is not marked.
+The design is not signed off. The last layout is `route_19` ([runs/route_19.rst](runs/route_19.rst)):
+the ECO and final stages of the flow of 1fd630b on `route_16`'s routed database (RTL of ae1b515),
+then `make signoff JOBS=13` at 1fd630b, which had not finished when this was written. runs/signoff.csv
+still holds `route_14`'s figures. Every miss that is known is in [signoff/pending](signoff/pending)
+with its figure and cause. Release 1.0 is not marked.
 
-`route_16` lays out the rotating grant of the flow-control DLLPs: while VC0 releases credit before
-every DLLP turn, VC1's UpdateFCs now come back within 24.0 core cycles, where the old grant held
-them for as long as VC0 streamed (the flow-control turns part of `test=credit`, which fails on the
-RTL of ddee0ee). The trunk rule keeps M4 at its minimum width, and the ECO's route may run 30
-iterations. The route ended with no router marker after fourteen, LVS finds no short or open, and
-DRC no error in the sampled windows (`route_15`: 46 markers, 6 LVS shorts). Every Gray pointer bus
-is within 90.3 ps bit to bit at SS.
+`route_19` keeps what `route_16` reached: the ECO's route ended with no router marker (after nine
+iterations), setup is met at SS and FF in the flow's own timing, and every Gray pointer bus is within
+89.0 ps bit to bit at SS. The ECO now legalizes each new clock leaf buffer before its repair and
+undoes a split whose buffer lands over 3 um from its sinks (8 of 17 undone), and after its global
+route it estimates the rerouted nets from their guides and buffers each signal net that misses the
+slew or load limit there. Data slew fell from 20 pins at 399 ps (`route_16` sign-off) to 5 pins at
+339.6 ps, on two nets whose guides did not show the miss.
 
-The ECO split 17 clock leaves that were slow on the routed wires (`route_15`: 2), and most splits
-made them worse: a cut at the median left far clusters on the old buffer, and the new buffers were
-legalized up to 20 um from their sinks among locked cells. On those leaves 248 clock pins see more
-than 55 ps of slew at SS (up to 234.6 ps), core_clk skew is 187.1 ps and its latest sink 462.2 ps,
-and hold at FF misses by up to 99.2 ps (the flow's own extraction). The split now forms two clusters
-by 2-means (3e40c41), and cells beside a new buffer may move in the legalization (c2d2db2). A trial
-of the ECO stage up to its legalization on `route_16`'s routed database put every new buffer within
-0.6 um of its sinks' centroid, but that ECO has not been routed or signed off.
+Hold at FF still misses, by 69.6 ps on 168 endpoints in the flow's own timing (`route_16`: 99.2 on
+195). Five kept splits hang their new buffers on parent clock nets of `u_tx_ingress`, and four of
+them stand west of those parents' other loads: the parents' wires grew from 45 to 87 um to 175 to
+222 um, every leaf buffer on them sees about 260 ps of input slew at FF, and their flops capture
+late. core_clk skew (150.9 ps at SS) and insertion (425.4 ps) miss for the same reason, and 140
+register clock pins see more than 60 ps of clock slew at SS (worst 110.6 ps), on the eight leaves
+whose splits were undone and on leaves under the lengthened parents.
 
 Open, in the order that closure takes them:
-- Hold at FF, clock-pin slew, core_clk skew and insertion, from the leaf splits above. Next: the flow
-  again from the ECO stage (`make final gds spef` redoes it, since its scripts changed), then sign-off.
+- Hold, clock slew, core_clk skew and insertion, from the leaf splits. Next: a split that does not
+  lengthen its parent net (kept only when its buffer stands beside the parent's other loads, or fed
+  from beside the old leaf buffer), then the ECO again and sign-off. Not yet tried.
+- Data slew on the two nets above: a check of slew on the extracted wires after the ECO's route.
 - core_clk insertion also grew by about 35 ps at global route with the trunk's M4 at its minimum
   width (361.9 ps largest at SS, `route_15`: 326.3).
-- A full sign-off run recorded on the final database.
+- A full sign-off run recorded on the final database (`route_19`'s is running).
 - Detailed routing holds 46.7 GB at 12 threads: the 48 GB machine needs swap (40 GB was added by hand).
 - Known weaknesses are listed in [doc/integration.rst](doc/integration.rst) and
   [doc/verification.rst](doc/verification.rst). Among them: each DLLP turn costs the transmitter a
@@ -94,10 +94,9 @@ Open, in the order that closure takes them:
   in a testbench probe (89.5% without partner traffic), and 64-DW writes reach only about 77% for a
   reason not yet found.
 
-CI: the last landing's CI took 1,234 s (20.6 minutes), against the aim of 20; this round's bench
-phases add a few seconds of CPU time, and the sign-off bench's twelve runs are close to their 40 s
-budget on a loaded machine. With the flow-control turns part of `test=credit` they took 45 s in
-sign-off's bench, beside a layout run.
+CI: the last landing's CI took 1,252 s (20.9 minutes), against the aim of 20. The sign-off bench's
+twelve runs took 51 s in `route_19`'s sign-off, beside picture and check runs on a loaded machine,
+against their 40 s budget (45 s in `route_16`'s).
 
 ## Using it
 
@@ -132,7 +131,7 @@ passed. The last landing's CI took 20.6 minutes (1,234 s); the aim is 20.
 
 Detailed routing holds 46 to 48 GB at 12 threads (`route_9`, `route_13`) and peaks at 46.8 GB at 8 threads
 (`ROUTE_THREADS=8`, `route_10`): on a machine of 48 GB add swap (32 GB served, 40 GB on `route_13`) before `make route`.
-On `route_16` the flow from an empty build folder took 3 h 37 min of stage time (the ECO stage 106 min, its route 87 min), and the full `signoff run` at `-j 13` beside the views had run 4,428 s at landing with slack done and IR, clocks and routing still going. On `route_15` the flow from an empty build folder took 3 h 32 min of stage time (4 h 28 min of wall time with the failed first ECO), and the full `signoff run` at `-j 13` beside the views had run 8,017 s (IR drop of VSS alone 54 minutes) with routing, goals and record still going. On `route_14` the flow from an empty build folder took 3 h 14 min (bench runs beside its first hour) and the full `signoff run` 2 h 12 min beside the views. On `route_13` the flow from an empty build folder to the final database took 2 h 40 min (routing stage
+On `route_19` the ECO and final stages on `route_16`'s routed database took 107 min of stage time (the ECO 96.3 min). On `route_16` the flow from an empty build folder took 3 h 37 min of stage time (the ECO stage 106 min, its route 87 min), and the full `signoff run` at `-j 13` beside the views had run 4,428 s at landing with slack done and IR, clocks and routing still going. On `route_15` the flow from an empty build folder took 3 h 32 min of stage time (4 h 28 min of wall time with the failed first ECO), and the full `signoff run` at `-j 13` beside the views had run 8,017 s (IR drop of VSS alone 54 minutes) with routing, goals and record still going. On `route_14` the flow from an empty build folder took 3 h 14 min (bench runs beside its first hour) and the full `signoff run` 2 h 12 min beside the views. On `route_13` the flow from an empty build folder to the final database took 2 h 40 min (routing stage
 19.8 min, ECO stage 86.9 min) and the full `signoff run` 2 h 8 min beside the views, 4 h 48 min in all.
 The flow to the routed database took 1 h 50 min on `route_9` (8 threads a stage, 12 for routing),
 synthesis included, and GDS, parasitics and the final stage about 6 minutes more. The full `signoff
