@@ -398,15 +398,15 @@ Known weaknesses
 These are the points the chip team should know from the current state. :doc:`verification` lists
 the bench's own.
 
-* The design is not signed off. The routed database of ``route_16`` has no router marker, and
-  LVS finds no short or open and DRC no error in the sampled windows, but the ECO split 17 clock
-  leaves badly: 248 register clock pins see more than 55 ps of clock slew at SS (up to 234.6 ps),
-  core_clk skew is 187.1 ps at SS and its latest sink 462.2 ps (limits 80 and 350), and hold at FF
-  misses by up to 99.2 ps on the flops of those leaves (``u_tx_ingress`` beat rows, ``u_tx_dll``,
-  ``tx_clk``), by the flow's own extraction (runs/route_16.rst). Every Gray pointer bus is within
-  90.3 ps bit to bit and 151.0 ps to the first synchronizer flop at SS (55.1 and 79.9 ps at FF). The
-  Gray bus tables per corner are written by ``make checks`` (``scripts/gray_buses.tcl``) from the
-  final database: ``build/checks/gray_slow.txt`` and ``gray_fast.txt``.
+* The design is not signed off. The routed database of ``route_19`` has no router marker, but
+  five of the ECO's clock leaf splits lengthened their parent clock nets in ``u_tx_ingress``: by the
+  flow's own extraction, hold at FF misses by up to 69.6 ps on 168 endpoints, core_clk skew is
+  150.9 ps at SS and its latest sink 425.4 ps (limits 80 and 350), 140 register clock pins see more
+  than 60 ps of clock slew at SS (up to 110.6 ps), and 5 data pins more than 320 ps of slew (up to
+  339.6 ps) (runs/route_19.rst). Every Gray pointer bus is within 89.0 ps bit to bit and 152.7 ps to
+  the first synchronizer flop at SS (55.2 and 80.5 ps at FF). The Gray bus tables per corner are
+  written by ``make checks`` (``scripts/gray_buses.tcl``) from the final database:
+  ``build/checks/gray_slow.txt`` and ``gray_fast.txt``.
 * The received ECRC is dropped without a check and TD is cleared at ``fab_rx``. A fabric that needs
   end-to-end protection must add its own.
 * The timing models are optimistic for hold at the block's outputs (above).
