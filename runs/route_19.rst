@@ -68,8 +68,12 @@ placement estimates, where these parents were short.
 Sign-off
 --------
 
-``make signoff JOBS=13`` started on this database at 1fd630b; its figures are in the README and
-runs/signoff.csv only once it has finished.
+``make signoff JOBS=13`` started on this database at 1fd630b and was stopped at landing, 4,500 s in.
+By then these groups had passed: lock, size, structure, design, bench (its runs took 51 s against
+40), equiv, coverage, gatesim, drc (3 of 3 items, sampled windows), mutants, power, placement, rtl,
+crossings, grid and lvs (7 of 7: no short or open). Groups slack, electrical, parasitics, corners,
+ir, macros, constrained, clocks, exceptions, sdc, routing, goals and record had not reported, so
+runs/signoff.csv was not written.
 
 Next
 ----

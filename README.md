@@ -59,8 +59,10 @@ keep their own runs.
 
 The design is not signed off. The last layout is `route_19` ([runs/route_19.rst](runs/route_19.rst)):
 the ECO and final stages of the flow of 1fd630b on `route_16`'s routed database (RTL of ae1b515),
-then `make signoff JOBS=13` at 1fd630b, which had not finished when this was written. runs/signoff.csv
-still holds `route_14`'s figures. Every miss that is known is in [signoff/pending](signoff/pending)
+then `make signoff JOBS=13` at 1fd630b, stopped at landing after 4,500 s: lock, size, structure,
+design, bench, equiv, coverage, gatesim, DRC, mutants, power, placement, rtl, crossings, grid and LVS
+(no short or open) had passed; slack, electrical, clocks, IR and the rest had not reported, so
+runs/signoff.csv still holds `route_14`'s figures. Every miss that is known is in [signoff/pending](signoff/pending)
 with its figure and cause. Release 1.0 is not marked.
 
 `route_19` keeps what `route_16` reached: the ECO's route ended with no router marker (after nine
@@ -86,7 +88,7 @@ Open, in the order that closure takes them:
 - Data slew on the two nets above: a check of slew on the extracted wires after the ECO's route.
 - core_clk insertion also grew by about 35 ps at global route with the trunk's M4 at its minimum
   width (361.9 ps largest at SS, `route_15`: 326.3).
-- A full sign-off run recorded on the final database (`route_19`'s is running).
+- A full sign-off run recorded on the final database (`route_19`'s was stopped before its timing groups).
 - Detailed routing holds 46.7 GB at 12 threads: the 48 GB machine needs swap (40 GB was added by hand).
 - Known weaknesses are listed in [doc/integration.rst](doc/integration.rst) and
   [doc/verification.rst](doc/verification.rst). Among them: each DLLP turn costs the transmitter a
